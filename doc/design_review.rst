@@ -1,0 +1,163 @@
+Alnair-LSU design review
+========================
+
+The plan was reviewed before design work against the requirements. Each
+finding below is a fault shown by a concrete failing case, and the
+specification carries every fix. Row P1 comes from the protocol models,
+which showed that the first fix of R1 still failed in one case. Test names
+are runs of the top-level testbench (+test=NAME).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Slot 0 issues W, a pop of empty queue P in slice 0, then X, a pop of
+       queue R in slice 0. W is rejected in the loop, and X loses the
+       crossbar and is retried with a replay mark that ends the slice's
+       squash, so X pops R. The replay from W sends X again, so R loses a
+       line and X takes effect before W.
+     - critical
+     - Every op carries a two-bit stream epoch. Every slice drops later ops
+       of a rejected epoch, and the requester replays from the rejected op
+       with the next epoch. The handling of a crossbar loss was changed
+       again by P1.
+     - Message model. +test=collisions, with a slice rejection and a
+       crossbar loss of the next op of the same stream, into the same slice
+       and into another.
+   * - R2
+     - Slot 0 pushes q1 (slice 1), then pops q0 (slice 0). The one-cycle
+       bubble on a change of slice returns the pop 8 cycles after its
+       registered request. A loop that pops one queue and pushes another in
+       a different slice issues every other cycle, about 3.0 accesses a cycle
+       in all against 4.0.
+     - high
+     - No bubble. Registered rejections go straight through the top to the
+       other slices and cancel the next op of that stream at the end of the
+       loop. A lane B op that used a cancelled lane A update is cancelled
+       too. The path is about 660 ps underated and both levels budget it.
+     - Cycle model. +test=workload, with pop latency and sustained rate on
+       slice-alternating streams. Flat timing of the cancel path after
+       routing.
+   * - R3
+     - A slot that pops every cycle holds each window entry for 9 cycles, so
+       8 entries give 8 pops in 9 cycles and four slots 3.56 accesses a
+       cycle, 11% short of 4.0.
+     - high
+     - 10 entries, derived in the specification (one more for a re-offer).
+     - +test=workload (sustained accesses a cycle, with pops only and with a
+       mix). +test=window.
+   * - R4
+     - After an odd number of accesses, rst_cfg_n alone clears the cfg
+       toggle, the core half sees a change and repeats a stale access, and
+       the next read is acknowledged with its data. rst_core_n alone lets
+       cfg_ack rise for a write that the core, in reset, never sees.
+     - high
+     - The crossing is reset as one unit. Each half is held in reset while
+       either pin is asserted, and cfg_ack stays low until the core half is
+       out of reset.
+     - +test=reset_cfg and +test=reset_core, each with a reset during a
+       register access and an access in the first cycle after reset ends.
+   * - R5
+     - Queue 5 holds count 3 when rst_core_n is asserted alone. No op
+       selects queue 5, so its clock gate stays closed and the count stays
+       3. After reset a predicated pop returns rsp_hit set with stale data.
+     - high
+     - Every clock gate is open while the synchronized reset is asserted.
+     - +test=reset_core, with a reset in mid-traffic and then a predicated
+       pop of every queue. The four-state reset simulation.
+   * - R6
+     - The four SRAMs of a slice draw 14 mW in about 10,100 um2 (1.38
+       W/mm2). With one feed point a bump and bumps 50 um apart, the top's
+       drop is estimated at about 2.3% against a share of 1.2%.
+     - high
+     - The split is 0.5% in the slice and 1.5% at the top. Each bump is
+       modelled as the points where the M9 straps pass under its 16 um pad,
+       and one bump pair sits over the two-port macros.
+     - Sign-off IR check at both levels, and the project's sum of the two
+       levels' drops against 2%.
+   * - R7
+     - The pointer-loop budget of 1,077 ps left out 80 ps of skew, about
+       17 ps of derate on the unshared clock path, about 20 ps of extra setup
+       and, with the loop ending at clock gate enables, about 94 ps of gate
+       insertion. Recomputed, 889 to 973 ps remain underated.
+     - high
+     - The loop ends at flop D pins, gate enables are decoded from the lane
+       registers at the start of the cycle, and the budget is about 960 ps
+       underated.
+     - Placed timing of the slice at SS with scan flops, clock gates,
+       derates and uncertainty in. Routed sign-off timing.
+   * - R8
+     - One ICGx1 drives the 28 changing flops of a queue, about 17 fF. Its
+       output transition at SS is 170 to 240 ps depending on Vt, against the
+       60 ps clock limit, and its fanout of 28 exceeds 24.
+     - high
+     - ICGx5 or stronger and at most 24 flops a gate, so two gates a queue.
+     - Sign-off electrical check at SS, and the grade report's worst clock
+       transition.
+   * - R9
+     - At 48 queues a slice the queue number has 8 bits, so numbers 192 to
+       255 exist on the port. Queue 200 maps to local queue 50 of slice 0,
+       which does not exist. The RTL reads unknown state and a netlist
+       updates another queue.
+     - medium
+     - The slot ports and the engine configuration check the number. A push
+       to a missing queue is dropped and counted, a pop returns rsp_hit
+       clear, and register reads return 0.
+     - +test=review with out-of-range numbers, where the chosen size has
+       them. At 32 queues a slice every number names a queue and no run can
+       reach the check.
+   * - R10
+     - With 16-line queues the fabric sends 64 lines for engine 0 ahead of
+       one line for engine 1. Queue 0, region 0 and the skid register fill,
+       fab_in_tready stays low, and a slot that waits on engine 1's queue
+       before draining queue 0 hangs.
+     - medium
+     - None in hardware, because AXI4-Stream has one ready. The interface
+       specification states the fabric's rule that avoids the hang.
+     - +test=engines, with the stall and its release under the rule.
+   * - R11
+     - The kit's fakeram_256x64 model ORs a write into the old word, so the
+       17th pop of a 16-line queue returns line 1 OR line 17. The kit's
+       fakeregfile_128x64 model is single-port, while its Liberty and LEF
+       are two-port.
+     - medium
+     - The SRAM wrappers use the project's own models, with a plain write
+       and the Liberty's two-port pins.
+     - Queue wrap in +test=random and +test=stalls, on RTL and on both
+       netlists. Sign-off macro check of pins against LEF, Liberty and
+       model.
+   * - R12
+     - The top's units hold about 8,000 flops and about 13,500 cells of
+       selection logic, about 24,000 cells against the estimate of 16,000.
+       Four clk_core chains would hold about 2,000 flops each.
+     - medium
+     - The top is budgeted at about 24,000 cells with ten clk_core chains.
+       QUEUES_PER_SLICE and the slice outline follow from the first
+       synthesis.
+     - Cell count per unit of the first synthesis, recorded with the runs.
+   * - R13
+     - With the whole response select near each requester, all 1,080 slice
+       response wires cross the middle of the die. With about 700 request
+       wires, M4 and M6 reach about 87% of their tracks in a 60 um strip.
+     - medium
+     - The response select is split in two stages, so each half reduces its
+       lanes before crossing and about 675 response wires cross. The strip
+       height is derived from the wire count.
+     - Global-route congestion of the top.
+   * - P1
+     - Op W of a stream is in the slice loop while the next op X loses the
+       crossbar. With a crossbar loss ending the epoch, the requester resends
+       X with the next epoch and X takes effect. W is then rejected, but its
+       resolution carries the old epoch and is ignored, so X has taken effect
+       before W is replayed.
+     - critical
+     - A crossbar loss keeps the epoch. The requester offers the same op
+       with the same epoch again and issues nothing younger of that stream
+       until it wins, so only a slice rejection ends an epoch.
+     - Message model, whose counterexample is a case of +test=collisions.
