@@ -34,10 +34,15 @@ Clocks and resets
      - Register port reset, active low, asynchronous at the pin,
        synchronized by two clk_cfg flops.
 
-The synchronized reset is released two clock edges after the pin rises. While
-a domain is in reset, no port of that domain accepts a transfer:
-slotN_req_ready, fab_in_tready and cfg_ack are low, and slotN_rsp_valid and
-fab_out_tvalid are low.
+The synchronized reset is asserted two or three clock edges after the pin
+falls and released two clock edges after the pin rises. Each reset pin must
+stay low for at least three clk_cfg cycles with both clocks running, because
+it also reaches the register port's half in the other domain. While a domain
+is in reset, no port of that domain accepts a transfer: slotN_req_ready,
+fab_in_tready and cfg_ack are low, and slotN_rsp_valid and fab_out_tvalid are
+low. Ready and valid fall one edge after the synchronized reset is asserted;
+a transfer accepted between the pin's fall and that edge is lost with
+everything else in flight.
 
 Vector slot ports
 -----------------
@@ -145,7 +150,7 @@ present.
      - out
      - 1
      - Registered. The skid register in front of the ingress buffer is
-       empty.
+       empty, or its line is written into its region in this cycle.
    * - fab_in_tdata
      - in
      - 128
@@ -267,12 +272,15 @@ Address map
    * - 0x010C + 0x20 x k
      - ENGINE_STATUS k
      - R
-     - [15:0] lines moved since enable, [16] busy, [17] done, [18] bad
+     - [15:0] lines moved since enable (pushes that took effect for
+       ingress, pops that took effect for egress), [16] busy (also while
+       egress lines wait to be sent), [17] done, [18] bad
        queue.
    * - 0x1000 + 0x10 x q
      - QUEUE_CONFIG q
      - R/W
-     - [8:0] base line, [25:16] size in lines (0 to 512).
+     - [8:0] base line, [25:16] size in lines, 0 to 512; a larger value leaves the queue's
+       behaviour undefined.
    * - 0x1004 + 0x10 x q
      - QUEUE_POINTERS q
      - R
@@ -302,8 +310,9 @@ Setting enable clears lines moved and done and starts the engine; it refuses
 to start (enable stays clear and bad queue reads 1) when ENGINE_QUEUE names no
 queue. An engine with a count stops issuing after count lines, sets done, and
 clears busy once its last line has left (egress) or been pushed (ingress).
-Clearing enable stops issue at once; ops already accepted by a slice complete,
-and busy stays set until they have. An ingress engine that is disabled keeps
+Clearing enable stops new issue; up to three ops already in the stream
+arbiter may still be sent, ops already accepted by a slice complete, and busy
+stays set until they have. An ingress engine that is disabled keeps
 the lines of its region; they are pushed when it is enabled again.
 
 Ordering and collisions
@@ -369,7 +378,8 @@ Resets of one domain
      - Only the register port is reset, both halves. Queue and engine state
        and traffic on the slot and fabric ports are not affected.
    * - An access pending when either reset is asserted
-     - It is dropped. If cfg_req is still high once both halves are out of
+     - It is dropped, though a write may already have taken effect. If
+       cfg_req is still high once both halves are out of
        reset, the access is started again from the beginning and
        acknowledged once.
 
@@ -393,12 +403,12 @@ Scan and test
      - 1 shifts every chain. Tied to 0 in functional mode.
    * - scan_in
      - in
-     - 27
+     - 29
      - Chain inputs: [15:0] the slices' chains (slice k has 4k to 4k+3),
-       [25:16] the top's clk_core chains, [26] the top's clk_cfg chain.
+       [27:16] the top's clk_core chains, [28] the top's clk_cfg chain.
    * - scan_out
      - out
-     - 27
+     - 29
      - Chain outputs, numbered as scan_in.
 
 Every flop is on a chain, and clock gates pass the clock while scan_en is

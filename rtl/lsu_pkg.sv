@@ -27,7 +27,7 @@ package lsu_pkg;
 
   // SCAN
   localparam int SLICE_SCAN_CHAINS = 4;
-  localparam int TOP_CORE_SCAN_CHAINS = 10;
+  localparam int TOP_CORE_SCAN_CHAINS = 12;
   localparam int TOP_SCAN_CHAINS = NUM_SLICES * SLICE_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + 1;
 
   // OP CODES
