@@ -25,8 +25,9 @@ flow_source $platform/setRC.tcl
 
 # CELLS
 # DFFHQx4 has no scan twin, so every flop must come out as DFFHQN. Scan flops
-# and clock gates come in by instance only.
+# come in by instance only, and so do clock gates other than ICGx1.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use ICGx1_ASAP7_75t_R
 
 # REGISTERS
 # Registers keep their names and polarity, so the scan swap, the sign-off
@@ -35,6 +36,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all
+
+# CLOCK GATES
+# An enable shared by eight bits or more gets an ICGx1. Each gate is held to
+# the flops that it can drive within the 60 ps clock limit (four to eight),
+# so it passes whether or not the tree builder buffers below it. SE is tied
+# here and moved onto scan_en in the scan step.
+# No gate goes behind the queue state's own gates: those flops load from the
+# pointer loop, which would then end at a gate enable instead of D pins.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -not_behind_gates
 
 # DESIGN
 set options [list -top $level]
@@ -45,6 +55,7 @@ read_rtl {*}$options {*}$rtl_files
 read_sdc -read_dir /opt/signoff -read_dir [pwd]/build/grade $sdc
 
 synthesize -stages $output_dir/stages
+write_hints $output_dir/hints
 
 # RESULTS
 write_netlist -flat -paths $output_dir/synth.v

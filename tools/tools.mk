@@ -10,12 +10,31 @@ endef
 # timing view (STA-9716); the top reads that view as it is.
 LAYOUT_ALLOW := STA-9716
 
-# $(call layout_stage,LEVEL,STAGE)
+# $(call layout_stage,LEVEL,STAGE[,CORNER])
 define layout_stage
-FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_HOOKS=tools/hooks \
-	laypnr -threads $(FLOW_THREADS) -no_splash --no-guess --allow $(LAYOUT_ALLOW) --run-record build/$(1)/$(2).run.json \
-	-log build/$(1)/$(2).log -exit flow/run.tcl > /dev/null 2>&1 \
-	|| { tail -n 40 build/$(1)/$(2).log; exit 1; }
+FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_CORNER=$(or $(3),slow) FLOW_HOOKS=tools/hooks \
+	laypnr -threads $(FLOW_THREADS) -no_splash --no-guess --allow $(LAYOUT_ALLOW) \
+	--run-record build/$(1)/$(2)$(if $(3),_$(3)).run.json -log build/$(1)/$(2)$(if $(3),_$(3)).log \
+	-exit flow/run.tcl > /dev/null 2>&1 \
+	|| { tail -n 40 build/$(1)/$(2)$(if $(3),_$(3)).log; exit 1; }
 endef
 
 TOOL_HOOKS := $(wildcard tools/hooks/*.tcl)
+
+# EQUIVALENCE
+# $(call prove_equal,LEVEL,NETLIST,WORK_DIR,FILES)
+define prove_equal
+tclsh tools/eqcheck.tcl $(1) $(2) build/$(1)/hints $(3) $(4)
+endef
+
+# QUEUES PER SLICE TRIAL
+# $(call qps_trial,OUTPUT_DIR,VALUES,FILES)
+define qps_trial
+tclsh tools/qps_trial.tcl $(1) "$(2)" $(3)
+endef
+
+# SIMULATION
+# $(call simulate,FILE_LIST,TOP,PLUSARGS)
+define simulate
+poppy sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads $(BENCH_THREADS) $(3)
+endef
