@@ -1,0 +1,47 @@
+load_stage 1_floorplan
+
+# TAPS
+# Row pieces under 14 um, down the slice channels and between the register
+# files, are dropped: they hold no cells and would get no tap within reach.
+tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -distance 25 -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails and M5/M6 straps as in the slice, then M7 up to the M8/M9 mesh that
+# carries the supply pins. The slices block M1 to M6, so only M7 and above
+# cross them.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The kit's V6 and V8 spacing needs wider cut pitches than the defaults.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SLICE GRID
+# The M7 straps drop onto the slices' M6 supply pins.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells lsu_slice -halo $macro_halo
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# REGISTER FILE GRID
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo $macro_halo
+add_pdn_connect -grid regfiles -layers {M4 M5}
+
+pdngen
+check_supplies floorplan
+
+save_stage 2_pdn

@@ -1,0 +1,33 @@
+set design alnair_lsu
+set sdc_file constraints/alnair_lsu.func.sdc
+set level_lefs [list $platform/lef/fakeregfile_128x64.lef build/lsu_slice/lsu_slice.lef]
+set level_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib build/lsu_slice/lsu_slice_$corner.lib]
+
+# FLOORPLAN
+set aspect 3.5                      ;# width over height
+set core_margin 1.08
+set slice_channel 10.8              ;# at most 12 um between slices
+set strip_height 75.6               ;# crossbar and response buses above the slices
+set west_width 43.2                 ;# register port
+set regfile_gap 5.4                 ;# pin side of each register file
+set macro_halo 1.08
+
+# PINS
+# Wide interfaces on the north edge in the DSP core's order, bits ascending.
+set north_groups {slot0 slot1 slot2 slot3 fab_in fab_out}
+set north_fields {
+    slot    {req_valid req_ready req_op req_queue req_data rsp_valid rsp_ready rsp_hit rsp_data}
+    fab     {tvalid tready tdata tdest tlast}
+}
+set north_layer M5
+set west_layers {M4 M6}
+
+# ROUTING
+set signal_layers M2-M7
+
+# SCAN
+# The first sixteen scan ports belong to the slices' chains and the last one
+# to the clk_cfg chain; the rest are the top's clk_core chains.
+set slice_scan_ports 16
+set scan_max_length 1000
+set scan_avoid_last {*.first_stage*}
