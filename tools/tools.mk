@@ -38,3 +38,10 @@ endef
 define simulate
 poppy sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads $(BENCH_THREADS) $(3)
 endef
+
+# A missing tool stops the build here rather than in the middle of a stage.
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool > /dev/null || { echo "$$tool is not on PATH"; exit 1; }; \
+	done
