@@ -1,0 +1,2153 @@
+module alnair_lsu_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import lsu_pkg::*;
+  import lsu_reference::*;
+
+  localparam int QW = QUEUE_WIDTH;
+  localparam int CFG_LATENCY_MIN = 6;
+  localparam int CFG_LATENCY_MAX = 8;
+  localparam int SCAN_WIDTH = TOP_SCAN_CHAINS;
+  localparam int HANG_CYCLES = 3000;
+
+  // CLOCKS AND RESETS
+  logic clk_core = 0;
+  logic clk_cfg = 0;
+  logic rst_core_n = 0;
+  logic rst_cfg_n = 0;
+  real period_ns = 1.25;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // The register clock is offset from clk_core, so edges of the two never meet.
+  initial begin
+    #3.7;
+    forever #5.0 clk_cfg = ~clk_cfg;
+  end
+
+  longint cfg_cycle = 0;
+
+  always @(posedge clk_cfg)
+    cfg_cycle <= cfg_cycle + 1;
+
+  // PORTS
+  logic slot_req_valid[NUM_SLOTS] = '{default: 0};
+  wire slot_req_ready[NUM_SLOTS];
+  logic [1:0] slot_req_op[NUM_SLOTS] = '{default: 0};
+  logic [QW-1:0] slot_req_queue[NUM_SLOTS] = '{default: 0};
+  logic [127:0] slot_req_data[NUM_SLOTS] = '{default: 0};
+  wire slot_rsp_valid[NUM_SLOTS];
+  logic slot_rsp_ready[NUM_SLOTS] = '{default: 0};
+  wire slot_rsp_hit[NUM_SLOTS];
+  wire [127:0] slot_rsp_data[NUM_SLOTS];
+
+  logic fab_in_tvalid = 0;
+  wire fab_in_tready;
+  logic [127:0] fab_in_tdata = '0;
+  logic [1:0] fab_in_tdest = '0;
+  logic fab_in_tlast = 0;
+  wire fab_out_tvalid;
+  logic fab_out_tready = 0;
+  wire [127:0] fab_out_tdata;
+  wire [1:0] fab_out_tdest;
+  wire fab_out_tlast;
+
+  logic cfg_req = 0;
+  logic cfg_write = 0;
+  logic [15:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+
+  logic scan_en = 0;
+  logic [SCAN_WIDTH-1:0] scan_in = '0;
+  wire [SCAN_WIDTH-1:0] scan_out;
+
+  alnair_lsu dut (
+    .clk_core(clk_core),
+    .clk_cfg(clk_cfg),
+    .rst_core_n(rst_core_n),
+    .rst_cfg_n(rst_cfg_n),
+    .slot0_req_valid(slot_req_valid[0]),
+    .slot0_req_ready(slot_req_ready[0]),
+    .slot0_req_op(slot_req_op[0]),
+    .slot0_req_queue(slot_req_queue[0]),
+    .slot0_req_data(slot_req_data[0]),
+    .slot0_rsp_valid(slot_rsp_valid[0]),
+    .slot0_rsp_ready(slot_rsp_ready[0]),
+    .slot0_rsp_hit(slot_rsp_hit[0]),
+    .slot0_rsp_data(slot_rsp_data[0]),
+    .slot1_req_valid(slot_req_valid[1]),
+    .slot1_req_ready(slot_req_ready[1]),
+    .slot1_req_op(slot_req_op[1]),
+    .slot1_req_queue(slot_req_queue[1]),
+    .slot1_req_data(slot_req_data[1]),
+    .slot1_rsp_valid(slot_rsp_valid[1]),
+    .slot1_rsp_ready(slot_rsp_ready[1]),
+    .slot1_rsp_hit(slot_rsp_hit[1]),
+    .slot1_rsp_data(slot_rsp_data[1]),
+    .slot2_req_valid(slot_req_valid[2]),
+    .slot2_req_ready(slot_req_ready[2]),
+    .slot2_req_op(slot_req_op[2]),
+    .slot2_req_queue(slot_req_queue[2]),
+    .slot2_req_data(slot_req_data[2]),
+    .slot2_rsp_valid(slot_rsp_valid[2]),
+    .slot2_rsp_ready(slot_rsp_ready[2]),
+    .slot2_rsp_hit(slot_rsp_hit[2]),
+    .slot2_rsp_data(slot_rsp_data[2]),
+    .slot3_req_valid(slot_req_valid[3]),
+    .slot3_req_ready(slot_req_ready[3]),
+    .slot3_req_op(slot_req_op[3]),
+    .slot3_req_queue(slot_req_queue[3]),
+    .slot3_req_data(slot_req_data[3]),
+    .slot3_rsp_valid(slot_rsp_valid[3]),
+    .slot3_rsp_ready(slot_rsp_ready[3]),
+    .slot3_rsp_hit(slot_rsp_hit[3]),
+    .slot3_rsp_data(slot_rsp_data[3]),
+    .fab_in_tvalid(fab_in_tvalid),
+    .fab_in_tready(fab_in_tready),
+    .fab_in_tdata(fab_in_tdata),
+    .fab_in_tdest(fab_in_tdest),
+    .fab_in_tlast(fab_in_tlast),
+    .fab_out_tvalid(fab_out_tvalid),
+    .fab_out_tready(fab_out_tready),
+    .fab_out_tdata(fab_out_tdata),
+    .fab_out_tdest(fab_out_tdest),
+    .fab_out_tlast(fab_out_tlast),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // BENCH STATE
+  bench_traffic tr;
+  string test_name = "";
+  int seed = 1;
+  longint cycle_limit = 200000;
+  bit bench_active = 0;                 // drivers and monitors run
+  int trace_slot = -1;                  // +trace_slot=N prints that slot's ports every cycle
+
+  slot_op current[NUM_SLOTS];
+  bit offering[NUM_SLOTS] = '{default: 0};
+  bit ready_before[NUM_SLOTS] = '{default: 0};
+  bit rsp_taking[NUM_SLOTS] = '{default: 0};
+
+  fabric_line fabric_current;
+  bit fabric_offering = 0;
+  bit fabric_ready_before = 0;
+  longint fabric_tready_low_since = 0;
+  bit fabric_out_waiting = 0;
+  logic [130:0] fabric_out_offered = '0;
+  bit fabric_out_taking = 0;
+
+  // Reset windows in clk_core edges
+  bit core_reset_watch = 0;
+  longint core_reset_from = 0;
+  longint core_reset_until = 0;
+  longint core_ready_by = 0;
+  bit cfg_port_blocked = 0;
+
+  function automatic int queue_of(int slice, int local_queue);
+    return local_queue * NUM_SLICES + slice;
+  endfunction
+
+  // SLOT DRIVER
+  // Inputs change at the falling edge and outputs are read there, so the
+  // bench never races the design's rising edge, in RTL or in a netlist.
+  function automatic void drive_slot(int slot);
+    bit take;
+    if (slot == trace_slot)
+      $display("SLOT cycle %0d slot %0d: req %b%b rsp %b%b hit %b %h", bench_log::now, slot, slot_req_valid[slot],
+               slot_req_ready[slot], slot_rsp_valid[slot], slot_rsp_ready[slot], slot_rsp_hit[slot],
+               slot_rsp_data[slot][127:96]);
+    if (offering[slot] && ready_before[slot]) begin
+      tr.slot_accepted(slot, current[slot]);
+      offering[slot] = 0;
+    end
+    if ($isunknown(slot_req_ready[slot]))
+      fail($sformatf("slot %0d: slotN_req_ready is unknown", slot));
+    ready_before[slot] = slot_req_ready[slot] === 1'b1;
+    if (!offering[slot] && tr.pending[slot].size() > 0) begin
+      current[slot] = tr.pending[slot].pop_front();
+      offering[slot] = 1;
+    end
+    slot_req_valid[slot] = offering[slot];
+    if (offering[slot]) begin
+      slot_req_op[slot] = current[slot].op;
+      slot_req_queue[slot] = QW'(current[slot].queue);
+      slot_req_data[slot] = current[slot].op == OP_PUSH ? current[slot].data : {4{tr.rng.next()}};
+    end else begin
+      slot_req_op[slot] = 2'(tr.rng.next());
+      slot_req_queue[slot] = QW'(tr.rng.next());
+      slot_req_data[slot] = {4{tr.rng.next()}};
+    end
+
+    if (rsp_taking[slot]) begin
+      tr.edge_slot++;
+      rsp_taking[slot] = 0;
+    end
+    take = !tr.rsp_hold[slot] && tr.rng.chance(tr.rsp_ready_percent[slot]);
+    if (slot_rsp_valid[slot] === 1'b1) begin
+      tr.response_seen(slot);
+      if (take)
+        tr.response_taken(slot, slot_rsp_hit[slot], slot_rsp_data[slot]);
+      rsp_taking[slot] = take;
+    end else if (slot_rsp_valid[slot] !== 1'b0) begin
+      fail($sformatf("slot %0d: slotN_rsp_valid is unknown", slot));
+    end
+    slot_rsp_ready[slot] = take;
+  endfunction
+
+  // FABRIC DRIVER AND MONITOR
+  function automatic void drive_fabric_in();
+    if (fabric_offering && fabric_ready_before) begin
+      tr.fabric_accepted(fabric_current);
+      fabric_offering = 0;
+    end
+    if ($isunknown(fab_in_tready))
+      fail("fab_in_tready is unknown");
+    fabric_ready_before = fab_in_tready === 1'b1;
+    if (fabric_ready_before || !fabric_offering)
+      fabric_tready_low_since = bench_log::now;
+    if (!fabric_offering && tr.fabric_pending.size() > 0 && !tr.rng.chance(tr.fabric_gap_percent)) begin
+      fabric_current = tr.fabric_pending.pop_front();
+      fabric_offering = 1;
+    end
+    fab_in_tvalid = fabric_offering;
+    fab_in_tdata = fabric_offering ? fabric_current.data : {4{tr.rng.next()}};
+    fab_in_tdest = fabric_offering ? 2'(fabric_current.engine) : 2'(tr.rng.next());
+    fab_in_tlast = tr.rng.chance(50);
+  endfunction
+
+  function automatic void watch_fabric_out();
+    bit take;
+    logic [130:0] offered;
+    if (fabric_out_taking) begin
+      tr.edge_out++;
+      fabric_out_taking = 0;
+    end
+    take = !tr.fabric_out_hold && tr.rng.chance(tr.fabric_out_ready_percent);
+    offered = {fab_out_tlast, fab_out_tdest, fab_out_tdata};
+    if ($isunknown(fab_out_tvalid)) begin
+      fail("fab_out_tvalid is unknown");
+    end else if (fab_out_tvalid) begin
+      if (fabric_out_waiting && offered !== fabric_out_offered)
+        fail("fab_out changed its line while tvalid was high and tready low");
+      if ($isunknown(fab_out_tdest) || $isunknown(fab_out_tlast))
+        fail("fab_out_tdest or fab_out_tlast is unknown with tvalid high");
+      else if (take)
+        tr.egress_line(int'(fab_out_tdest), fab_out_tdata, fab_out_tlast);
+      fabric_out_taking = take;
+      fabric_out_waiting = !take;
+    end else begin
+      if (fabric_out_waiting)
+        fail("fab_out_tvalid fell before the line was taken");
+      fabric_out_waiting = 0;
+    end
+    fabric_out_offered = offered;
+    fab_out_tready = take;
+  endfunction
+
+  function automatic bit idle();
+    return tr.slots_idle() && tr.fabric_pending.size() == 0 && !fabric_offering && !tr.traffic_on &&
+           !offering[0] && !offering[1] && !offering[2] && !offering[3];
+  endfunction
+
+  // CLOCK EDGE WORK
+  always @(posedge clk_core)
+    bench_log::now++;
+
+  always @(negedge clk_core) begin
+    if (bench_active) begin
+      if (tr.traffic_on)
+        tr.generate_traffic();
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        drive_slot(slot);
+      drive_fabric_in();
+      watch_fabric_out();
+      tr.edge_done();
+      // Hang timer runs only while ops are outstanding
+      if (idle())
+        tr.last_progress = bench_log::now;
+      if (bench_log::now - tr.last_progress > HANG_CYCLES) begin
+        for (int slot = 0; slot < NUM_SLOTS; slot++)
+          $display("slot %0d: %0d ops waiting, offering %b, %0d pops outstanding%s", slot, tr.pending[slot].size(),
+                   offering[slot], tr.outstanding[slot].size(),
+                   offering[slot] ? $sformatf(", offered op %0d to queue %0d", current[slot].op, current[slot].queue) : "");
+        $display("fabric: %0d lines waiting, offering %b", tr.fabric_pending.size(), fabric_offering);
+        fail($sformatf("no port made progress for %0d cycles", HANG_CYCLES));
+        finish_bench();
+      end
+    end
+    if (core_reset_watch)
+      watch_core_reset();
+    if (bench_log::now > cycle_limit) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+      finish_bench();
+    end
+  end
+
+  // Core outputs during and after rst_core_n
+  function automatic void watch_core_reset();
+    if (bench_log::now >= core_reset_from && bench_log::now <= core_reset_until) begin
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        if (slot_req_ready[slot] !== 1'b0 || slot_rsp_valid[slot] !== 1'b0)
+          fail($sformatf("slot %0d: req_ready or rsp_valid is not low while rst_core_n acts", slot));
+      if (fab_in_tready !== 1'b0 || fab_out_tvalid !== 1'b0)
+        fail("fab_in_tready or fab_out_tvalid is not low while rst_core_n acts");
+    end
+    if (bench_log::now == core_ready_by) begin
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        if (slot_req_ready[slot] !== 1'b1)
+          fail($sformatf("slot %0d: req_ready is not high three cycles after rst_core_n rose", slot));
+      if (fab_in_tready !== 1'b1)
+        fail("fab_in_tready is not high three cycles after rst_core_n rose");
+      core_reset_watch = 0;
+    end
+  endfunction
+
+  // REGISTER HOST
+  // One process drives the register port, from a queue of requests, so the
+  // host can start an access in the cycle after the previous ack.
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    logic [31:0] wdata;
+  } cfg_request;
+
+  cfg_request cfg_requests[$];
+  logic [31:0] cfg_results[int];
+  longint cfg_ack_cycles[int];
+  int cfg_submitted = 0;
+  int cfg_completed = 0;
+  int cfg_restarts = 0;
+  int cfg_acks = 0;
+  bit cfg_busy = 0;
+  bit cfg_ack_before = 0;
+  bit cfg_checking = 0;
+
+  always @(negedge clk_cfg) begin
+    if (cfg_checking) begin
+      if ($isunknown(cfg_ack)) begin
+        fail("cfg_ack is unknown");
+      end else if (cfg_ack) begin
+        cfg_acks++;
+        if (cfg_ack_before)
+          fail("cfg_ack stayed high for two cycles");
+        if (!cfg_busy)
+          fail("cfg_ack with no access outstanding");
+        if (cfg_port_blocked)
+          fail("cfg_ack while a reset holds the register port");
+      end
+      cfg_ack_before = cfg_ack === 1'b1;
+    end
+  end
+
+  initial begin : register_host
+    cfg_request request;
+    longint first_edge;
+    int restart_mark;
+    bit restarted;
+    int waited;
+    int latency;
+    logic [31:0] rdata;
+    longint ack_cycle;
+    forever begin
+      @(negedge clk_cfg);
+      while (cfg_requests.size() > 0) begin
+        request = cfg_requests.pop_front();
+        cfg_req = 1;
+        cfg_write = request.write;
+        cfg_addr = request.address;
+        cfg_wdata = request.wdata;
+        cfg_busy = 1;
+        first_edge = cfg_cycle + 1;
+        restart_mark = cfg_restarts;
+        restarted = rst_core_n !== 1'b1 || rst_cfg_n !== 1'b1;
+        rdata = 'x;
+        ack_cycle = bench_log::now;
+        waited = 0;
+        forever begin
+          @(negedge clk_cfg);
+          waited++;
+          restarted |= restart_mark != cfg_restarts || rst_core_n !== 1'b1 || rst_cfg_n !== 1'b1;
+          if (cfg_ack === 1'b1 && !cfg_port_blocked) begin
+            rdata = cfg_rdata;
+            ack_cycle = bench_log::now;
+            if (bench_log::trace_queue >= 0 && request.address[15:4] == 12'(32'h100 + bench_log::trace_queue))
+              bench_log::trace(bench_log::trace_queue, $sformatf("cfg_ack of the %s at %h", request.write ? "write" : "read",
+                                                                 request.address));
+            // Cycles with cfg_req high, through the ack edge
+            latency = int'(cfg_cycle + 2 - first_edge);
+            if (!restarted && (latency < CFG_LATENCY_MIN || latency > CFG_LATENCY_MAX))
+              fail($sformatf("register access at %h held cfg_req for %0d clk_cfg cycles up to its ack",
+                             request.address, latency));
+            if (request.write && rdata !== '0)
+              fail($sformatf("cfg_rdata is %h with the ack of a write", rdata));
+            if (!request.write && $isunknown(rdata))
+              fail($sformatf("cfg_rdata is unknown for a read of %h", request.address));
+            @(negedge clk_cfg);
+            break;
+          end
+          if (waited > 400) begin
+            fail($sformatf("no cfg_ack for the access at %h", request.address));
+            break;
+          end
+        end
+        cfg_busy = 0;
+        cfg_completed++;
+        cfg_results[cfg_completed] = rdata;
+        cfg_ack_cycles[cfg_completed] = ack_cycle;
+      end
+      cfg_req = 0;
+      cfg_write = tr == null ? 1'b0 : tr.rng.chance(50);
+      cfg_addr = tr == null ? '0 : 16'(tr.rng.next());
+      cfg_wdata = tr == null ? '0 : tr.rng.next();
+    end
+  end
+
+  function automatic int cfg_submit(bit write, logic [15:0] address, logic [31:0] wdata);
+    cfg_request request;
+    request.write = write;
+    request.address = address;
+    request.wdata = wdata;
+    cfg_requests.push_back(request);
+    cfg_submitted++;
+    return cfg_submitted;
+  endfunction
+
+  task automatic cfg_wait(int ticket);
+    while (cfg_completed < ticket)
+      @(negedge clk_cfg);
+  endtask
+
+  task automatic cfg_write_register(logic [15:0] address, logic [31:0] value);
+    cfg_wait(cfg_submit(1, address, value));
+  endtask
+
+  task automatic cfg_read_register(logic [15:0] address, output logic [31:0] value);
+    int ticket;
+    ticket = cfg_submit(0, address, '0);
+    cfg_wait(ticket);
+    value = cfg_results[ticket];
+  endtask
+
+  task automatic cfg_expect(logic [15:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    cfg_read_register(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: read %h at %h, expected %h", what, value, address, expected));
+  endtask
+
+  // Reads sent back to back, each with its expected value
+  task automatic cfg_expect_all(logic [15:0] addresses[$], logic [31:0] expected[$], string what);
+    int tickets[$];
+    foreach (addresses[index])
+      tickets.push_back(cfg_submit(0, addresses[index], '0));
+    cfg_wait(tickets[$]);
+    foreach (tickets[index])
+      if (cfg_results[tickets[index]] !== expected[index])
+        fail($sformatf("%s: read %h at %h, expected %h", what, cfg_results[tickets[index]], addresses[index],
+                       expected[index]));
+  endtask
+
+  // REGISTER MAP
+  localparam logic [15:0] DROPPED_PUSHES = 16'h0000;
+
+  function automatic logic [15:0] engine_address(int engine, int offset);
+    return 16'(32'h0100 + 32'h0020 * engine + offset);
+  endfunction
+
+  function automatic logic [15:0] queue_address(int queue, int offset);
+    return 16'(32'h1000 + 32'h0010 * queue + offset);
+  endfunction
+
+  function automatic logic [31:0] config_value(int base, int size);
+    logic [31:0] value;
+    value = '0;
+    value[8:0] = 9'(base);
+    value[25:16] = 10'(size);
+    return value;
+  endfunction
+
+  function automatic logic [31:0] status_value(int moved, bit busy, bit done);
+    logic [31:0] value;
+    value = '0;
+    value[15:0] = 16'(moved);
+    value[16] = busy;
+    value[17] = done;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] control_value(int engine);
+    return {30'b0, tr.engine_direction[engine], tr.engine_enable[engine]};
+  endfunction
+
+  task automatic configure_queue(int queue, int base, int size, bit quiet);
+    int ticket;
+    tr.sb.configuring_queue(queue);
+    ticket = cfg_submit(1, queue_address(queue, 0), config_value(base, size));
+    cfg_wait(ticket);
+    tr.configured(queue, base, size, quiet, cfg_ack_cycles[ticket]);
+  endtask
+
+  task automatic expect_queue_registers(int queue, string what);
+    logic [31:0] value;
+    cfg_expect(queue_address(queue, 0), config_value(tr.sb.base[queue], tr.sb.size[queue]), {what, " QUEUE_CONFIG"});
+    if (tr.sb.exact[queue]) begin
+      cfg_expect(queue_address(queue, 4), tr.sb.pointers_value(queue), {what, " QUEUE_POINTERS"});
+      cfg_expect(queue_address(queue, 8), tr.sb.count_value(queue), {what, " QUEUE_COUNT"});
+    end else begin
+      cfg_read_register(queue_address(queue, 4), value);
+      if (value[8:0] !== value[24:16] || value[31:25] !== '0 || value[15:9] !== '0)
+        fail($sformatf("%s: QUEUE_POINTERS of drained queue %0d reads %h", what, queue, value));
+      cfg_expect(queue_address(queue, 8), 32'(tr.sb.held(queue)), {what, " QUEUE_COUNT"});
+    end
+  endtask
+
+  // The model follows the write when it is sent: an engine may start moving
+  // lines before the ack comes back.
+  task automatic engine_write(int engine, int offset, logic [31:0] value);
+    tr.engine_written(engine, offset, value);
+    cfg_write_register(engine_address(engine, offset), value);
+  endtask
+
+  task automatic engine_start(int engine, bit direction, int queue, int count);
+    engine_write(engine, 0, 32'(direction) << 1);
+    engine_write(engine, 4, 32'(queue));
+    engine_write(engine, 8, 32'(count));
+    engine_write(engine, 0, (32'(direction) << 1) | 32'd1);
+    tr.sb.engine_consumer[queue] = direction;
+  endtask
+
+  task automatic engine_stop(int engine);
+    engine_write(engine, 0, 32'(tr.engine_direction[engine]) << 1);
+  endtask
+
+  task automatic expect_engine_registers(int engine, string what);
+    cfg_expect(engine_address(engine, 0), control_value(engine), {what, " ENGINE_CTRL"});
+    cfg_expect(engine_address(engine, 4), 32'(tr.engine_queue[engine]), {what, " ENGINE_QUEUE"});
+    cfg_expect(engine_address(engine, 8), 32'(tr.engine_count[engine]), {what, " ENGINE_COUNT"});
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_slots_idle(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!tr.slots_idle() || tr.fabric_pending.size() > 0 || fabric_offering || offering[0] || offering[1] ||
+           offering[2] || offering[3]) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail("slot or fabric traffic did not finish");
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Pushes land a few cycles after acceptance
+  task automatic settle();
+    wait_slots_idle();
+    wait_cycles(16);
+  endtask
+
+  task automatic wait_others_idle(int busy_slot, int limit = 2000);
+    int waited;
+    bit done;
+    waited = 0;
+    done = 0;
+    while (!done) begin
+      done = 1;
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        if (slot != busy_slot && (tr.pending[slot].size() > 0 || offering[slot] || tr.outstanding[slot].size() > 0))
+          done = 0;
+      if (!done)
+        @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail("traffic of the other slots did not finish while one slot waited");
+        done = 1;
+      end
+    end
+  endtask
+
+  task automatic wait_responses(int slot, longint count, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (tr.responses[slot] < count && waited <= limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited > limit)
+      fail($sformatf("slot %0d: pop responses did not arrive", slot));
+  endtask
+
+  task automatic wait_engine_lines(int engine, int count, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (tr.engine_lines_out[engine] < count && waited <= limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited > limit)
+      fail($sformatf("engine %0d sent %0d of %0d lines on fab_out", engine, tr.engine_lines_out[engine], count));
+  endtask
+
+  // Drain and account for every line
+  task automatic drain(int queues[$], int slot = -1);
+    tr.drain_ops(queues, slot);
+    settle();
+    tr.drained(queues);
+  endtask
+
+  task automatic drain_all();
+    int queues[$];
+    tr.held_queues(queues);
+    if (queues.size() > 0)
+      drain(queues);
+  endtask
+
+  // CASES
+  int case_count = 0;
+  int cases_failed = 0;
+
+  task automatic case_begin(string name);
+    bench_log::case_name = name;
+    bench_log::case_errors = 0;
+    case_count++;
+    $display("CASE %s start at cycle %0d", name, bench_log::now);
+  endtask
+
+  task automatic case_end();
+    $display("CASE %s %s at cycle %0d", bench_log::case_name, bench_log::case_errors == 0 ? "PASS" : "FAIL",
+             bench_log::now);
+    if (bench_log::case_errors != 0)
+      cases_failed++;
+  endtask
+
+  function automatic void finish_bench();
+    $display("cases run %0d, failed %0d, errors %0d", case_count, cases_failed, bench_log::errors);
+    if (bench_log::errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s", bench_log::first_error);
+    $finish;
+  endfunction
+
+  // RESETS
+  function automatic void clear_ports();
+    tr.clear_traffic();
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      offering[slot] = 0;
+      ready_before[slot] = 0;
+      rsp_taking[slot] = 0;
+      slot_req_valid[slot] = 0;
+    end
+    fabric_offering = 0;
+    fabric_ready_before = 0;
+    fabric_out_waiting = 0;
+    fabric_out_taking = 0;
+    fab_in_tvalid = 0;
+  endfunction
+
+  // The pin falls between edges, as an asynchronous reset may. Ops in flight
+  // are lost, so the reference starts again from the reset state.
+  task automatic core_reset_pulse(int low_cycles);
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    bench_active = 0;
+    clear_ports();
+    rst_core_n = 0;
+    cfg_restarts++;
+    fork
+      begin
+        repeat (3) @(posedge clk_cfg);
+        if (!rst_core_n)
+          cfg_port_blocked = 1;
+      end
+    join_none
+    tr.core_state_reset();
+    core_reset_from = bench_log::now + 3;
+    core_reset_until = bench_log::now + low_cycles;
+    core_ready_by = 0;
+    core_reset_watch = 1;
+    wait_cycles(low_cycles);
+    #(period_ns * 0.3);
+    rst_core_n = 1;
+    core_reset_until = bench_log::now + 1;
+    core_ready_by = bench_log::now + 3;
+    tr.last_progress = bench_log::now;
+    bench_active = 1;
+    fork
+      begin
+        wait_cycles(3);
+        cfg_port_blocked = 0;
+      end
+    join_none
+  endtask
+
+  task automatic cfg_reset_pulse(int low_cycles);
+    @(posedge clk_cfg);
+    #2.0;
+    rst_cfg_n = 0;
+    cfg_restarts++;
+    repeat (3) @(posedge clk_cfg);
+    cfg_port_blocked = 1;
+    repeat (low_cycles - 3) @(posedge clk_cfg);
+    #2.0;
+    rst_cfg_n = 1;
+    cfg_port_blocked = 0;
+  endtask
+
+  // WORKLOAD
+  real rate_pops = 0.0;
+  real rate_mix = 0.0;
+
+  task automatic measure(string phase, int cycles, bit peak, output real rate);
+    longint slot_start;
+    longint out_start;
+    longint in_start;
+    realtime start_ns;
+    wait_cycles(20);
+    slot_start = tr.total_slot;
+    out_start = tr.total_out;
+    in_start = tr.total_in;
+    start_ns = $realtime;
+    tr.measuring = peak;
+    wait_cycles(cycles);
+    tr.measuring = 0;
+    // Window bounds, for the power check's activity window
+    if (!peak) begin
+      $display("FIGURE mix_window_start_ns %0.3f", start_ns);
+      $display("FIGURE mix_window_end_ns %0.3f", $realtime);
+    end
+    rate = real'(tr.total_slot - slot_start + tr.total_out - out_start) / real'(cycles);
+    $display("workload %s: %0.3f accesses per cycle over %0d cycles (slots %0.3f, fab_out %0.3f; fab_in %0.3f not counted)",
+             phase, rate, cycles, real'(tr.total_slot - slot_start) / real'(cycles),
+             real'(tr.total_out - out_start) / real'(cycles), real'(tr.total_in - in_start) / real'(cycles));
+  endtask
+
+  // Enable writes go out back to back, so every engine runs in the window.
+  task automatic engines_enable(int first, int last);
+    int ticket;
+    for (int engine = first; engine <= last; engine++) begin
+      tr.engine_written(engine, 0, (32'(tr.engine_direction[engine]) << 1) | 32'd1);
+      tr.sb.engine_consumer[tr.engine_queue[engine]] = tr.engine_direction[engine];
+      ticket = cfg_submit(1, engine_address(engine, 0), (32'(tr.engine_direction[engine]) << 1) | 32'd1);
+    end
+    cfg_wait(ticket);
+  endtask
+
+  task automatic engine_setup(int engine, bit direction, int queue, int count);
+    engine_write(engine, 0, 32'(direction) << 1);
+    engine_write(engine, 4, 32'(queue));
+    engine_write(engine, 8, 32'(count));
+  endtask
+
+  task automatic test_workload();
+    int queue_a[NUM_SLOTS];
+    int queue_b[NUM_SLOTS];
+    int queue_e[NUM_ENGINES];
+    int lines;
+    int engine_lines;
+    int window;
+    real rate_low;
+
+    // Each slice holds a 192-line queue popped by its own slot, a 192-line
+    // queue of the slot to its west and a 128-line engine queue.
+    case_begin("workload_setup");
+    lines = 192;
+    engine_lines = SLICE_LINES - 2 * lines;
+    window = 300;
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      queue_a[slot] = queue_of(slot, 1);
+      queue_b[slot] = queue_of((slot + 1) % NUM_SLICES, 2);
+      queue_e[slot] = queue_of(slot, 3);
+    end
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      configure_queue(queue_a[slot], 0, lines, 1);
+      configure_queue(queue_b[slot], lines, lines, 1);
+      configure_queue(queue_e[slot], 2 * lines, engine_lines, 1);
+    end
+    for (int line = 0; line < lines; line++)
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        tr.push(slot, queue_a[slot]);
+        tr.push(slot, queue_b[slot]);
+      end
+    for (int line = 0; line < engine_lines; line++)
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        tr.push(slot, queue_e[slot]);
+    settle();
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      expect_queue_registers(queue_a[slot], "filled queue");
+    case_end();
+
+    // Slice-alternating pops
+    case_begin("workload_pop_latency");
+    for (int index = 0; index < 16; index++)
+      tr.pop(0, index % 2 == 0 ? queue_a[0] : queue_b[0], OP_POP, 1, 1);
+    settle();
+    for (int index = 0; index < 8; index++) begin
+      tr.push(0, queue_b[0]);
+      tr.pop(0, queue_a[0], OP_POP, 1, 1);
+    end
+    settle();
+    if (tr.latency_samples == 0)
+      fail("no uncontended pop was measured");
+    case_end();
+
+    // Slot pops and four egress engines
+    case_begin("workload_pops_only");
+    for (int engine = 0; engine < NUM_ENGINES; engine++)
+      engine_setup(engine, 1, queue_e[engine], engine_lines);
+    engines_enable(0, NUM_ENGINES - 1);
+    for (int index = 0; index < 2 * lines; index++)
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        if (index % 2 == 0 && tr.sure_lines(queue_a[slot]) > 0)
+          tr.pop(slot, queue_a[slot]);
+        else if (index % 2 == 1 && tr.sure_lines(queue_b[slot]) > 0)
+          tr.pop(slot, queue_b[slot]);
+      end
+    measure("pops only", window, 1, rate_pops);
+    settle();
+    for (int engine = 0; engine < NUM_ENGINES; engine++)
+      wait_engine_lines(engine, engine_lines);
+    wait_cycles(20);
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      cfg_expect(engine_address(engine, 12), status_value(engine_lines, 0, 1), "egress engine after its count");
+      engine_stop(engine);
+      tr.sb.engine_consumer[queue_e[engine]] = 0;
+    end
+    case_end();
+
+    // Filter loop, two ingress and two egress engines
+    case_begin("workload_mix");
+    for (int line = 0; line < lines; line++)
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        tr.push(slot, queue_a[slot]);
+    for (int line = 0; line < engine_lines; line++)
+      for (int slot = 2; slot < NUM_SLOTS; slot++)
+        tr.push(slot, queue_e[slot]);
+    settle();
+    engine_setup(0, 0, queue_e[0], engine_lines);
+    engine_setup(1, 0, queue_e[1], engine_lines);
+    engine_setup(2, 1, queue_e[2], engine_lines);
+    engine_setup(3, 1, queue_e[3], engine_lines);
+    engines_enable(0, NUM_ENGINES - 1);
+    for (int line = 0; line < engine_lines; line++) begin
+      tr.fabric_send(0);
+      tr.fabric_send(1);
+    end
+    for (int index = 0; index < lines; index++)
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        tr.pop(slot, queue_a[slot]);
+        tr.push(slot, queue_b[slot]);
+      end
+    measure("mix", window, 0, rate_mix);
+    settle();
+    for (int engine = 2; engine < NUM_ENGINES; engine++)
+      wait_engine_lines(engine, engine_lines);
+    wait_cycles(20);
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      cfg_expect(engine_address(engine, 12), status_value(engine_lines, 0, 1), "engine after its count");
+      engine_stop(engine);
+      tr.sb.engine_consumer[queue_e[engine]] = 0;
+    end
+    drain_all();
+    case_end();
+
+    rate_low = rate_pops < rate_mix ? rate_pops : rate_mix;
+    $display("FIGURE sustained_accesses_per_cycle %0.3f", rate_low);
+    $display("FIGURE peak_accesses_per_cycle %0d", tr.peak_edge);
+    $display("FIGURE pop_latency_cycles %0d", tr.latency_max);
+  endtask
+
+  // RANDOM TRAFFIC
+  // Queues of three kinds: a slot's own loop, a pair handed from one slot to
+  // the next, and queues shared by two producers and two consumers. Engines
+  // feed some queues from the fabric and empty others onto it.
+  task automatic test_random(int cycles);
+    int loop_queue;
+    int pair_queue;
+    int shared_queue[2];
+    int ingress_queue[2];
+    int egress_queue[2];
+    int wide_queue;
+    int queues[$];
+    int moved;
+
+    case_begin("random_traffic");
+    shared_queue[0] = queue_of(0, 7);
+    shared_queue[1] = queue_of(1, 7);
+    ingress_queue[0] = queue_of(0, 9);
+    ingress_queue[1] = queue_of(2, 9);
+    egress_queue[0] = queue_of(1, 9);
+    egress_queue[1] = queue_of(3, 9);
+    engine_start(0, 0, ingress_queue[0], 0);
+    engine_start(2, 0, ingress_queue[1], 0);
+    engine_start(1, 1, egress_queue[0], 0);
+    engine_start(3, 1, egress_queue[1], 0);
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      loop_queue = queue_of(slot, 5);
+      pair_queue = queue_of(slot, 6);
+      tr.produce[slot].push_back(loop_queue);
+      tr.consume[slot].push_back(loop_queue);
+      tr.produce[slot].push_back(pair_queue);
+      tr.consume[(slot + 1) % NUM_SLOTS].push_back(pair_queue);
+      tr.produce[slot].push_back(shared_queue[slot % 2]);
+      tr.consume[slot].push_back(shared_queue[(slot + 1) % 2]);
+      for (int index = 0; index < 3; index++) begin
+        wide_queue = queue_of((slot + index) % NUM_SLICES, 12 + 4 * slot + index);
+        tr.produce[slot].push_back(wide_queue);
+        tr.consume[slot].push_back(wide_queue);
+      end
+      tr.traffic_percent[slot] = 60 + tr.rng.below(40);
+      tr.push_percent[slot] = 45 + tr.rng.below(15);
+      tr.rsp_ready_percent[slot] = slot == 3 ? 40 : 70 + tr.rng.below(31);
+    end
+    tr.consume[1].push_back(ingress_queue[0]);
+    tr.consume[3].push_back(ingress_queue[1]);
+    tr.consume[0].push_back(ingress_queue[1]);
+    tr.produce[2].push_back(egress_queue[0]);
+    tr.produce[3].push_back(egress_queue[0]);
+    tr.produce[0].push_back(egress_queue[1]);
+    tr.fabric_feed.push_back(0);
+    tr.fabric_feed.push_back(2);
+    tr.fabric_feed_percent = 60;
+    tr.fabric_gap_percent = 20;
+    tr.fabric_out_ready_percent = 60;
+    tr.traffic_on = 1;
+    for (int step = 0; step < cycles / 200; step++) begin
+      wait_cycles(200);
+      tr.rsp_hold[2] = tr.rng.chance(30);
+      tr.fabric_out_hold = tr.rng.chance(20);
+    end
+    tr.rsp_hold[2] = 0;
+    tr.fabric_out_hold = 0;
+    tr.stop_traffic();
+    settle();
+    for (int index = 0; index < 2; index++) begin
+      wait_engine_lines(1 + 2 * index, tr.sb.held(egress_queue[index]) + tr.engine_lines_out[1 + 2 * index]);
+    end
+    for (int engine = 0; engine < NUM_ENGINES; engine++)
+      engine_stop(engine);
+    wait_cycles(30);
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      moved = tr.engine_direction[engine] ? tr.engine_lines_out[engine] : tr.fabric_in_accepted[engine];
+      cfg_expect(engine_address(engine, 12), status_value(moved, 0, 0), "engine stopped after random traffic");
+      tr.sb.engine_consumer[tr.engine_queue[engine]] = 0;
+    end
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      tr.rsp_ready_percent[slot] = 100;
+    tr.fabric_out_ready_percent = 100;
+    tr.fabric_gap_percent = 0;
+    for (int queue = 0; queue < NUM_QUEUES; queue++)
+      if (tr.sb.held(queue) > 0)
+        queues.push_back(queue);
+    drain_all();
+    for (int index = 0; index < 4 && index < queues.size(); index++)
+      expect_queue_registers(queues[index], "queue after random traffic");
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      $display("slot %0d: %0d ops, %0d pops, %0d hits", slot, tr.accepted_ops[slot], tr.accepted_pops[slot],
+               tr.response_hits[slot]);
+    for (int engine = 0; engine < NUM_ENGINES; engine++)
+      $display("engine %0d: %0d lines in, %0d lines out", engine, tr.fabric_in_accepted[engine],
+               tr.engine_lines_out[engine]);
+    case_end();
+  endtask
+
+  // STALLS, PREDICATED POPS, FULL PUSHES, WRAP AND THE OP WINDOW
+  task automatic test_stalls();
+    int empty_queue;
+    int later_queue;
+    int full_queue;
+    int other_queue;
+    int queues[$];
+    longint mark;
+    longint released;
+
+    // Empty pop stalls its own slot
+    case_begin("stall_empty_pop");
+    empty_queue = queue_of(0, 2);
+    later_queue = queue_of(3, 2);
+    other_queue = queue_of(1, 2);
+    for (int line = 0; line < 6; line++)
+      tr.push(1, other_queue);
+    settle();
+    mark = tr.responses[0];
+    tr.pop(0, empty_queue);
+    tr.push(0, later_queue);
+    wait_cycles(30);
+    for (int index = 0; index < 6; index++)
+      tr.pop(1, other_queue, OP_POP, 1, 1);
+    for (int index = 0; index < 5; index++)
+      tr.pop(3, later_queue, OP_POP_PREDICATED, 0);
+    wait_others_idle(0);
+    if (tr.responses[0] != mark)
+      fail("slot 0 returned a pop of an empty queue");
+    tr.push(2, empty_queue);
+    settle();
+    tr.pop(3, later_queue, OP_POP_PREDICATED, 1);
+    settle();
+    case_end();
+
+    // Full push stalls its own slot
+    case_begin("stall_full_push");
+    full_queue = queue_of(2, 3);
+    other_queue = queue_of(3, 3);
+    for (int line = 0; line < QUEUE_LINES; line++)
+      tr.push(0, full_queue);
+    tr.push(1, other_queue);
+    settle();
+    tr.push(0, full_queue);
+    tr.pop(0, other_queue);
+    mark = tr.responses[0];
+    wait_cycles(40);
+    if (tr.responses[0] != mark)
+      fail("slot 0 returned a pop that follows a push to a full queue");
+    released = bench_log::now;
+    tr.pop(1, full_queue);
+    wait_responses(0, mark + 1);
+    if (tr.last_response_edge[0] < released + POP_LATENCY)
+      fail("the pop behind a full push returned before the push could take effect");
+    settle();
+    queues.delete();
+    queues.push_back(full_queue);
+    drain(queues);
+    case_end();
+
+    // Predicated pops and op 3
+    case_begin("predicated_pops");
+    empty_queue = queue_of(1, 4);
+    for (int index = 0; index < 4; index++) begin
+      tr.pop(index, empty_queue, OP_POP_PREDICATED, 0);
+      tr.pop(index, empty_queue, 2'd3, 0);
+    end
+    settle();
+    tr.push(2, empty_queue);
+    tr.push(2, empty_queue);
+    tr.pop(2, empty_queue, OP_POP_PREDICATED, 1);
+    tr.pop(2, empty_queue, 2'd3, 1);
+    tr.pop(2, empty_queue, 2'd3, 0);
+    tr.push(2, empty_queue);
+    tr.pop(2, empty_queue, OP_POP_PREDICATED, 1);
+    tr.pop(2, empty_queue, OP_POP_PREDICATED, 0);
+    settle();
+    case_end();
+
+    // Three laps of each queue
+    case_begin("queue_wrap");
+    queues.delete();
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      queues.push_back(queue_of(slot, slot % 2 == 0 ? 7 : QUEUES_PER_SLICE - 1));
+    for (int lap = 0; lap < 3; lap++) begin
+      for (int line = 0; line < QUEUE_LINES; line++)
+        for (int slot = 0; slot < NUM_SLOTS; slot++)
+          tr.push(slot, queues[slot]);
+      settle();
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        if (lap == 0)
+          expect_queue_registers(queues[slot], "full queue");
+      for (int line = 0; line < QUEUE_LINES; line++)
+        for (int slot = 0; slot < NUM_SLOTS; slot++)
+          tr.pop((slot + 1) % NUM_SLOTS, queues[slot], OP_POP, 1);
+      settle();
+    end
+    for (int line = 0; line < 5; line++)
+      tr.push(0, queues[0]);
+    for (int line = 0; line < 3; line++)
+      tr.pop(0, queues[0]);
+    settle();
+    expect_queue_registers(queues[0], "queue after wrap");
+    case_end();
+
+    // Window with rsp_ready low
+    case_begin("window_fill");
+    full_queue = queue_of(0, 8);
+    for (int line = 0; line < QUEUE_LINES; line++)
+      tr.push(1, full_queue);
+    settle();
+    tr.rsp_hold[0] = 1;
+    mark = tr.accepted_pops[0];
+    for (int index = 0; index < 14; index++)
+      tr.pop(0, full_queue);
+    wait_cycles(60);
+    if (tr.accepted_pops[0] - mark != WINDOW_DEPTH)
+      fail($sformatf("slot 0 accepted %0d pops with rsp_ready low, expected exactly %0d", tr.accepted_pops[0] - mark,
+                     WINDOW_DEPTH));
+    if (slot_req_ready[0] !== 1'b0)
+      fail("slot 0 req_ready is high with a full window");
+    tr.rsp_hold[0] = 0;
+    settle();
+    tr.rsp_hold[0] = 1;
+    other_queue = queue_of(1, 8);
+    tr.pop(0, full_queue);
+    tr.pop(0, full_queue);
+    wait_cycles(20);
+    mark = tr.accepted_ops[0];
+    for (int index = 0; index < QUEUE_LINES; index++)
+      tr.push(0, other_queue);
+    wait_cycles(60);
+    if (tr.accepted_ops[0] - mark != QUEUE_LINES)
+      fail($sformatf("with two pops waiting on rsp_ready, slot 0 accepted %0d of %0d pushes",
+                     tr.accepted_ops[0] - mark, QUEUE_LINES));
+    tr.rsp_hold[0] = 0;
+    settle();
+    queues.delete();
+    queues.push_back(other_queue);
+    queues.push_back(full_queue);
+    drain(queues);
+    case_end();
+
+    case_begin("response_backpressure");
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      tr.rsp_ready_percent[slot] = 30 + 20 * slot;
+      for (int line = 0; line < QUEUE_LINES; line++)
+        tr.push(slot, queue_of(slot, 10));
+    end
+    for (int line = 0; line < QUEUE_LINES; line++)
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        tr.pop(slot, queue_of(slot, 10));
+    settle();
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      tr.rsp_ready_percent[slot] = 100;
+    case_end();
+  endtask
+
+  // COLLISIONS
+  // Each case runs in every slice in turn.
+  task automatic test_collisions();
+    int queue;
+    int queue_a;
+    int queue_b;
+    int engine_queue;
+    int queues[$];
+    longint hits_before;
+
+    // Push and pop in one cycle
+    case_begin("same_queue_push_pop");
+    queues.delete();
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      queue = queue_of(slice, 1);
+      queues.push_back(queue);
+      for (int index = 0; index < 12; index++) begin
+        tr.push(slice, queue);
+        tr.pop((slice + 1) % NUM_SLOTS, queue, OP_POP_PREDICATED);
+        if (index % 4 == 3)
+          settle();
+      end
+    end
+    settle();
+    drain(queues);
+    case_end();
+
+    // Two pops in one cycle
+    case_begin("same_queue_two_pops");
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      queue = queue_of(slice, 2);
+      for (int line = 0; line < QUEUE_LINES; line++)
+        tr.push(2, queue);
+      settle();
+      // Both lanes succeed, so neither pop is contended
+      for (int index = 0; index < QUEUE_LINES / 2; index++) begin
+        tr.pop(slice, queue, OP_POP, 1, 1);
+        tr.pop((slice + 1) % NUM_SLOTS, queue, OP_POP, 1, 1);
+      end
+      settle();
+      for (int index = 0; index < 3; index++) begin
+        tr.push(2, queue);
+        settle();
+        hits_before = tr.response_hits[0] + tr.response_hits[1];
+        tr.pop(0, queue, OP_POP_PREDICATED);
+        tr.pop(1, queue, OP_POP_PREDICATED);
+        settle();
+        if (tr.response_hits[0] + tr.response_hits[1] - hits_before != 1)
+          fail($sformatf("two predicated pops of a queue holding one line returned %0d lines",
+                         tr.response_hits[0] + tr.response_hits[1] - hits_before));
+      end
+    end
+    case_end();
+
+    case_begin("same_queue_two_pushes");
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      queue = queue_of(slice, 9);
+      for (int index = 0; index < QUEUE_LINES / 2; index++) begin
+        tr.push(slice, queue);
+        tr.push((slice + 2) % NUM_SLOTS, queue);
+      end
+      settle();
+      expect_queue_registers(queue, "queue after paired pushes");
+      for (int line = 0; line < QUEUE_LINES; line++)
+        tr.pop((slice + 3) % NUM_SLOTS, queue, OP_POP, 1);
+      settle();
+      expect_queue_registers(queue, "queue after paired pushes and pops");
+    end
+    case_end();
+
+    // Same-bank pops
+    case_begin("same_bank_pops");
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      queue_a = queue_of(slice, 3);
+      queue_b = queue_of(slice, 4);
+      for (int line = 0; line < QUEUE_LINES; line++) begin
+        tr.push(2, queue_a);
+        tr.push(3, queue_b);
+      end
+      settle();
+      for (int line = 0; line < QUEUE_LINES; line++) begin
+        tr.pop(0, queue_a);
+        tr.pop(1, queue_b);
+      end
+      settle();
+    end
+    case_end();
+
+    case_begin("write_buffer");
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      queue_a = queue_of(slice, 5);
+      queue_b = queue_of(slice, 6);
+      for (int round = 0; round < 6; round++) begin
+        tr.push(0, queue_a);
+        tr.push(1, queue_b);
+        tr.pop(0, queue_a, OP_POP, 1);
+        tr.pop(1, queue_b, OP_POP, 1);
+      end
+      settle();
+      for (int round = 0; round < 6; round++) begin
+        tr.push(0, queue_a);
+        tr.push(1, queue_b);
+        tr.push(0, queue_a);
+        tr.push(1, queue_b);
+        tr.pop(2, queue_a);
+        tr.pop(3, queue_b);
+        tr.pop(2, queue_a);
+        tr.pop(3, queue_b);
+        if (round % 2 == 1)
+          settle();
+      end
+      settle();
+      for (int round = 0; round < 8; round++) begin
+        tr.push(slice, queue_a);
+        tr.pop(slice, queue_a, OP_POP_PREDICATED, 1);
+      end
+      settle();
+    end
+    case_end();
+
+    // Four slots and an engine on one slice
+    case_begin("slice_overload");
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      queues.delete();
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        queues.push_back(queue_of(slice, 12 + slot));
+      engine_queue = queue_of(slice, 16);
+      engine_start(slice, 1, engine_queue, 0);
+      for (int line = 0; line < QUEUE_LINES; line++)
+        for (int slot = 0; slot < NUM_SLOTS; slot++)
+          tr.push(slot, queues[slot]);
+      settle();
+      for (int line = 0; line < QUEUE_LINES; line++)
+        for (int slot = 0; slot < NUM_SLOTS; slot++)
+          tr.pop(slot, queues[(slot + 1) % NUM_SLOTS]);
+      settle();
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        tr.produce[slot].push_back(queues[slot]);
+        tr.consume[slot].push_back(queues[(slot + 2) % NUM_SLOTS]);
+        tr.produce[slot].push_back(engine_queue);
+        tr.traffic_percent[slot] = 100;
+        tr.push_percent[slot] = 50;
+      end
+      tr.traffic_on = 1;
+      wait_cycles(600);
+      tr.stop_traffic();
+      settle();
+      wait_engine_lines(slice, tr.sb.held(engine_queue) + tr.engine_lines_out[slice]);
+      engine_stop(slice);
+      wait_cycles(20);
+      cfg_expect(engine_address(slice, 12), status_value(tr.engine_lines_out[slice], 0, 0),
+                 "engine stopped after the overload");
+      tr.sb.engine_consumer[engine_queue] = 0;
+      drain_all();
+    end
+    case_end();
+  endtask
+
+  // REPLAY AND CANCEL
+  // Every slot but the waiting one keeps the slice busy with its own queue.
+  task automatic hammer(int slice, int waiting_slot);
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      if (slot != waiting_slot) begin
+        tr.produce[slot].push_back(queue_of(slice, 20 + slot));
+        tr.consume[slot].push_back(queue_of(slice, 20 + slot));
+        tr.traffic_percent[slot] = 100;
+        tr.push_percent[slot] = 55;
+      end
+    tr.traffic_on = 1;
+  endtask
+
+  task automatic test_replay();
+    int queues[$];
+    int waiting_queue;
+    int read_queue;
+    int full_queue;
+    int waiting;
+    int feeder;
+    int poller;
+    int read_slice;
+    longint mark;
+
+    // Slots in step on distinct slices, so no pop meets another
+    case_begin("alternating_slices_latency");
+    for (int line = 0; line < QUEUE_LINES; line++)
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        tr.push(slice, queue_of(slice, 1));
+    settle();
+    for (int index = 0; index < QUEUE_LINES; index++)
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        tr.pop(slot, queue_of((slot + index) % NUM_SLICES, 1), OP_POP, 1, 1);
+    settle();
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      for (int index = 0; index < 4; index++) begin
+        tr.push(slot, queue_of((slot + 1) % NUM_SLICES, 2));
+        tr.push(slot, queue_of(slot, 2));
+      end
+    settle();
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      for (int index = 0; index < 4; index++) begin
+        tr.push(slot, queue_of((slot + 1) % NUM_SLICES, 3));
+        tr.pop(slot, queue_of(slot, 2), OP_POP, 1, 1);
+        tr.push(slot, queue_of(slot, 3));
+        tr.pop(slot, queue_of((slot + 1) % NUM_SLICES, 2), OP_POP, 1, 1);
+      end
+    settle();
+    queues.delete();
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      queues.push_back(queue_of(slice, 3));
+    drain(queues);
+    case_end();
+
+    // W waits in one slice while X, the next op of its slot, meets a crowded
+    // crossbar in the same slice or in another one.
+    for (int variant = 0; variant < 2; variant++) begin
+      case_begin(variant == 0 ? "r1_reject_and_loss_same_slice" : "r1_reject_and_loss_other_slice");
+      for (int round = 0; round < 8; round++) begin
+        waiting = round % NUM_SLOTS;
+        feeder = (waiting + 3) % NUM_SLOTS;
+        read_slice = (waiting + variant) % NUM_SLICES;
+        waiting_queue = queue_of(waiting, 10);
+        read_queue = queue_of(read_slice, 11);
+        for (int line = 0; line < 2; line++)
+          tr.push(feeder, read_queue);
+        settle();
+        hammer(read_slice, waiting);
+        wait_cycles(tr.rng.below(6));
+        mark = tr.responses[waiting];
+        tr.pop(waiting, waiting_queue, OP_POP, 1);
+        tr.pop(waiting, read_queue, OP_POP, 1);
+        tr.pop(waiting, read_queue, OP_POP, 1);
+        wait_cycles(40);
+        if (tr.responses[waiting] != mark)
+          fail($sformatf("slot %0d returned a pop queued behind a pop of an empty queue", waiting));
+        tr.push(feeder, waiting_queue);
+        wait_responses(waiting, mark + 3);
+        tr.stop_traffic();
+        settle();
+      end
+      drain_all();
+      case_end();
+    end
+
+    // Full push as the waiting op
+    case_begin("r1_full_push_and_loss");
+    for (int round = 0; round < 4; round++) begin
+      waiting = round;
+      feeder = (waiting + 2) % NUM_SLOTS;
+      full_queue = queue_of((waiting + 1) % NUM_SLICES, 10);
+      read_queue = queue_of((waiting + 1) % NUM_SLICES, 11);
+      for (int line = 0; line < QUEUE_LINES; line++)
+        tr.push(feeder, full_queue);
+      for (int line = 0; line < 2; line++)
+        tr.push(feeder, read_queue);
+      settle();
+      hammer((waiting + 1) % NUM_SLICES, waiting);
+      wait_cycles(tr.rng.below(6));
+      mark = tr.responses[waiting];
+      tr.push(waiting, full_queue);
+      tr.pop(waiting, read_queue, OP_POP, 1);
+      wait_cycles(40);
+      if (tr.responses[waiting] != mark)
+        fail($sformatf("slot %0d returned a pop queued behind a push to a full queue", waiting));
+      tr.pop(feeder, full_queue, OP_POP, 1);
+      wait_responses(waiting, mark + 1);
+      tr.stop_traffic();
+      settle();
+      tr.pop(feeder, read_queue, OP_POP, 1);
+      settle();
+      queues.delete();
+      queues.push_back(full_queue);
+      drain(queues);
+    end
+    drain_all();
+    case_end();
+
+    // The cancel path: while W waits, the push X behind it must never take
+    // effect. Another slot polls X's queue, so its pop also meets X on lane B
+    // after a forwarded update.
+    for (int variant = 0; variant < 2; variant++) begin
+      case_begin(variant == 0 ? "cancel_push_other_slice" : "cancel_push_same_slice");
+      for (int round = 0; round < 8; round++) begin
+        waiting = round % NUM_SLOTS;
+        poller = (waiting + 1) % NUM_SLOTS;
+        feeder = (waiting + 3) % NUM_SLOTS;
+        waiting_queue = queue_of(waiting, 12);
+        read_queue = queue_of((waiting + 1 - variant) % NUM_SLICES, 13);
+        mark = tr.responses[waiting];
+        tr.pop(waiting, waiting_queue, OP_POP, 1);
+        tr.push(waiting, read_queue);
+        for (int index = 0; index < 30; index++)
+          tr.pop(poller, read_queue, OP_POP_PREDICATED, 0);
+        wait_others_idle(waiting);
+        if (tr.responses[waiting] != mark)
+          fail($sformatf("slot %0d returned a pop of an empty queue", waiting));
+        tr.push(feeder, waiting_queue);
+        settle();
+        tr.pop(poller, read_queue, OP_POP, 1);
+        settle();
+      end
+      case_end();
+    end
+
+    // The cancel path for a pop: X must not take the only line of its queue
+    // while W waits, so another slot finds that line.
+    case_begin("cancel_pop_other_slice");
+    for (int round = 0; round < 8; round++) begin
+      waiting = round % NUM_SLOTS;
+      feeder = (waiting + 2) % NUM_SLOTS;
+      waiting_queue = queue_of(waiting, 14);
+      read_queue = queue_of((waiting + 1) % NUM_SLICES, 14);
+      tr.push(feeder, read_queue);
+      settle();
+      mark = tr.responses[waiting];
+      tr.pop(waiting, waiting_queue, OP_POP, 1);
+      tr.pop(waiting, read_queue, OP_POP, 1);
+      wait_cycles(30);
+      tr.pop(feeder, read_queue, OP_POP_PREDICATED, 1);
+      wait_others_idle(waiting);
+      tr.push(feeder, read_queue);
+      tr.push(feeder, waiting_queue);
+      settle();
+    end
+    case_end();
+  endtask
+
+  // STREAM ENGINES
+  task automatic test_engines();
+    logic [31:0] value;
+    int queue;
+    int queue_in[2];
+    longint mark;
+    longint stalled;
+
+    case_begin("engine_ingress");
+    tr.fabric_gap_percent = 30;
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      queue = queue_of((engine + 1) % NUM_SLICES, 4);
+      engine_start(engine, 0, queue, 24);
+      for (int line = 0; line < 24; line++) begin
+        tr.fabric_send(engine);
+        tr.pop(engine, queue, OP_POP, 1);
+      end
+      settle();
+      wait_cycles(10);
+      cfg_expect(engine_address(engine, 12), status_value(24, 0, 1), "ingress engine after its count");
+      expect_engine_registers(engine, "ingress engine");
+      engine_stop(engine);
+    end
+    tr.fabric_gap_percent = 0;
+    case_end();
+
+    case_begin("engine_egress");
+    tr.fabric_out_ready_percent = 50;
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      queue = queue_of((engine + 2) % NUM_SLICES, 5);
+      engine_start(engine, 1, queue, 12);
+      for (int line = 0; line < 6; line++) begin
+        tr.push((engine + 1) % NUM_SLOTS, queue);
+        tr.push((engine + 3) % NUM_SLOTS, queue);
+      end
+      settle();
+      wait_engine_lines(engine, 12);
+      wait_cycles(10);
+      cfg_expect(engine_address(engine, 12), status_value(12, 0, 1), "egress engine after its count");
+      engine_stop(engine);
+      tr.sb.engine_consumer[queue] = 0;
+    end
+    tr.fabric_out_ready_percent = 100;
+    case_end();
+
+    // Writes while enabled
+    case_begin("engine_register_writes");
+    queue = queue_of(3, 4);
+    engine_start(3, 1, queue, 5);
+    engine_write(3, 4, 32'd99);
+    engine_write(3, 8, 32'd77);
+    engine_write(3, 0, 32'h1);
+    expect_engine_registers(3, "engine written while enabled");
+    for (int line = 0; line < 5; line++)
+      tr.push(0, queue);
+    settle();
+    wait_engine_lines(3, 5);
+    wait_cycles(10);
+    cfg_expect(engine_address(3, 12), status_value(5, 0, 1), "egress engine after five lines");
+    engine_write(3, 12, 32'hffff_ffff);
+    cfg_expect(engine_address(3, 12), status_value(5, 0, 1), "ENGINE_STATUS after a write");
+    engine_stop(3);
+    tr.sb.engine_consumer[queue] = 0;
+    expect_engine_registers(3, "engine after stop");
+    case_end();
+
+    // Direction write after disable, with lines still to send
+    case_begin("engine_direction_while_busy");
+    queue = queue_of(1, 8);
+    tr.fabric_out_hold = 1;
+    engine_start(1, 1, queue, 0);
+    for (int line = 0; line < 6; line++)
+      tr.push(2, queue);
+    settle();
+    engine_stop(1);
+    cfg_read_register(engine_address(1, 12), value);
+    if (value[16] !== 1'b1)
+      fail($sformatf("ENGINE_STATUS %h shows the engine idle with lines waiting for fab_out", value));
+    engine_write(1, 0, 32'd0);
+    expect_engine_registers(1, "engine after a direction write while disabled");
+    tr.fabric_out_hold = 0;
+    wait_engine_lines(1, 6);
+    wait_cycles(10);
+    cfg_expect(engine_address(1, 12), status_value(6, 0, 0), "engine after its last line left");
+    tr.sb.engine_consumer[queue] = 0;
+    case_end();
+
+    // Disabled ingress engine
+    case_begin("engine_disabled_keeps_lines");
+    queue = queue_of(2, 4);
+    engine_write(2, 4, 32'(queue));
+    engine_write(2, 8, 32'd0);
+    engine_write(2, 0, 32'd0);
+    for (int line = 0; line < 10; line++)
+      tr.fabric_send(2);
+    wait_slots_idle();
+    wait_cycles(40);
+    for (int index = 0; index < 4; index++)
+      tr.pop(3, queue, OP_POP_PREDICATED, 0);
+    settle();
+    engine_write(2, 0, 32'd1);
+    for (int line = 0; line < 10; line++)
+      tr.pop(3, queue, OP_POP, 1);
+    settle();
+    engine_stop(2);
+    wait_cycles(10);
+    cfg_expect(engine_address(2, 12), status_value(10, 0, 0), "ingress engine stopped");
+    case_end();
+
+    // Slot and engine on one queue
+    case_begin("engine_and_slot_share_queue");
+    queue = queue_of(1, 5);
+    engine_start(1, 0, queue, 0);
+    engine_start(2, 1, queue_of(2, 5), 0);
+    for (int line = 0; line < 45; line++)
+      tr.pop(2, queue, OP_POP, 1);
+    for (int line = 0; line < 30; line++) begin
+      tr.fabric_send(1);
+      if (line % 2 == 0)
+        tr.push(0, queue);
+      if (line % 3 == 0)
+        tr.push(3, queue_of(2, 5));
+    end
+    settle();
+    wait_engine_lines(2, 10);
+    wait_cycles(10);
+    engine_stop(1);
+    engine_stop(2);
+    tr.sb.engine_consumer[queue_of(2, 5)] = 0;
+    case_end();
+
+    // Each engine runs in both directions, on queues in every slice.
+    case_begin("engines_all_directions");
+    for (int turn = 0; turn < 2; turn++) begin
+      for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+        queue = queue_of((engine + turn * 2 + 1) % NUM_SLICES, 6 + turn);
+        engine_start(engine, (engine + turn) % 2 == 1, queue, 0);
+        if ((engine + turn) % 2 == 0) begin
+          tr.fabric_feed.push_back(engine);
+          tr.consume[engine].push_back(queue);
+          tr.consume[(engine + 2) % NUM_SLOTS].push_back(queue);
+        end else begin
+          tr.produce[(engine + 1) % NUM_SLOTS].push_back(queue);
+          tr.produce[(engine + 2) % NUM_SLOTS].push_back(queue);
+        end
+      end
+      tr.fabric_feed_percent = 80;
+      tr.fabric_gap_percent = 10;
+      tr.fabric_out_ready_percent = 70;
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        tr.traffic_percent[slot] = 80;
+        tr.push_percent[slot] = 50;
+      end
+      tr.traffic_on = 1;
+      wait_cycles(1000);
+      tr.stop_traffic();
+      settle();
+      for (int engine = 0; engine < NUM_ENGINES; engine++)
+        if (tr.engine_direction[engine])
+          wait_engine_lines(engine, tr.sb.held(tr.engine_queue[engine]) + tr.engine_lines_out[engine]);
+      for (int engine = 0; engine < NUM_ENGINES; engine++)
+        engine_stop(engine);
+      wait_cycles(20);
+      for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+        cfg_expect(engine_address(engine, 12),
+                   status_value(tr.engine_direction[engine] ? tr.engine_lines_out[engine] : tr.fabric_in_accepted[engine],
+                                0, 0),
+                   "engine stopped after mixed traffic");
+        tr.sb.engine_consumer[tr.engine_queue[engine]] = 0;
+      end
+      tr.fabric_out_ready_percent = 100;
+      tr.fabric_gap_percent = 0;
+      drain_all();
+    end
+    case_end();
+
+    // R10: lines for one engine, whose queue nobody pops, fill its queue, its
+    // region and the skid register, and hold back a line for the next engine.
+    // Under the fabric's rule no engine gets more than a region ahead of its
+    // consumer, so the line for the next engine passes at once.
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      int next;
+      next = (engine + 1) % NUM_ENGINES;
+      queue_in[0] = queue_of((engine + 2) % NUM_SLICES, 8);
+      queue_in[1] = queue_of((engine + 3) % NUM_SLICES, 8);
+      engine_start(engine, 0, queue_in[0], 0);
+      engine_start(next, 0, queue_in[1], 0);
+
+      case_begin($sformatf("fabric_stall_and_release_engine%0d", engine));
+      for (int line = 0; line < QUEUE_LINES + REGION_LINES + 8; line++)
+        tr.fabric_send(engine);
+      tr.fabric_send(next);
+      tr.pop(1, queue_in[1], OP_POP, 1);
+      wait_cycles(300);
+      stalled = bench_log::now - fabric_tready_low_since;
+      if (stalled < 200)
+        fail($sformatf("fab_in_tready was low for only %0d cycles with engine %0d's region full", stalled, engine));
+      if (tr.fabric_in_accepted[engine] != QUEUE_LINES + REGION_LINES + 1)
+        fail($sformatf("fab_in accepted %0d lines for engine %0d before stalling, expected %0d (queue, region, skid)",
+                       tr.fabric_in_accepted[engine], engine, QUEUE_LINES + REGION_LINES + 1));
+      if (tr.responses[1] != tr.accepted_pops[1] - 1)
+        fail($sformatf("slot 1's pop of engine %0d's queue returned while the fabric stalled", next));
+      for (int line = 0; line < QUEUE_LINES + REGION_LINES + 8; line++)
+        tr.pop(2, queue_in[0], OP_POP, 1);
+      settle();
+      case_end();
+
+      case_begin($sformatf("fabric_rule_no_stall_engine%0d", engine));
+      for (int line = 0; line < REGION_LINES; line++)
+        tr.fabric_send(engine);
+      tr.fabric_send(next);
+      mark = tr.responses[1];
+      tr.pop(1, queue_in[1], OP_POP, 1);
+      wait_responses(1, mark + 1, 200);
+      for (int line = 0; line < REGION_LINES; line++)
+        tr.pop(2, queue_in[0], OP_POP, 1);
+      settle();
+      engine_stop(engine);
+      engine_stop(next);
+      case_end();
+    end
+  endtask
+
+  // EVERY QUEUE
+  // Each queue is filled, moved to a new region of its slice while it holds
+  // lines, and then wrapped while every other queue is in traffic.
+  function automatic int sweep_size(int queue);
+    return QUEUE_LINES / 2 + 1 + (queue / NUM_SLICES + queue) % (QUEUE_LINES / 2 - 1);
+  endfunction
+
+  function automatic int sweep_base(int queue);
+    int local_queue;
+    local_queue = queue / NUM_SLICES;
+    return (QUEUES_PER_SLICE - 1 - local_queue) * QUEUE_LINES + (queue * 5) % (QUEUE_LINES - sweep_size(queue) + 1);
+  endfunction
+
+  task automatic test_queues();
+    int tickets[$];
+    logic [15:0] addresses[$];
+    logic [31:0] expected[$];
+
+    case_begin("queue_sweep_fill");
+    for (int queue = 0; queue < NUM_QUEUES; queue++)
+      for (int line = 0; line < 3; line++)
+        tr.push(queue % NUM_SLOTS, queue);
+    settle();
+    for (int queue = 0; queue < NUM_QUEUES; queue++)
+      tr.pop((queue + 1) % NUM_SLOTS, queue, OP_POP, 1);
+    settle();
+    case_end();
+
+    // Each queue still holds two lines, which the write drops.
+    case_begin("queue_sweep_configure");
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      tr.sb.configuring_queue(queue);
+      tickets.push_back(cfg_submit(1, queue_address(queue, 0), config_value(sweep_base(queue), sweep_size(queue))));
+    end
+    cfg_wait(tickets[$]);
+    for (int queue = 0; queue < NUM_QUEUES; queue++)
+      tr.configured(queue, sweep_base(queue), sweep_size(queue), 1, cfg_ack_cycles[tickets[queue]]);
+    for (int queue = 0; queue < NUM_QUEUES; queue++)
+      tr.pop((queue + 2) % NUM_SLOTS, queue, queue % 2 == 0 ? OP_POP_PREDICATED : 2'd3, 0);
+    settle();
+    case_end();
+
+    case_begin("queue_sweep_wrap");
+    for (int line = 0; line < QUEUE_LINES; line++)
+      for (int queue = 0; queue < NUM_QUEUES; queue++)
+        if (line < sweep_size(queue))
+          tr.push(queue % NUM_SLOTS, queue);
+    settle();
+    for (int line = 0; line < 3; line++)
+      for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+        tr.pop((queue + 1) % NUM_SLOTS, queue, OP_POP, 1);
+        tr.push(queue % NUM_SLOTS, queue);
+      end
+    settle();
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      addresses.push_back(queue_address(queue, 4));
+      expected.push_back(tr.sb.pointers_value(queue));
+      addresses.push_back(queue_address(queue, 8));
+      expected.push_back(tr.sb.count_value(queue));
+    end
+    cfg_expect_all(addresses, expected, "queue registers after a wrap");
+    for (int line = 0; line < QUEUE_LINES; line++)
+      for (int queue = 0; queue < NUM_QUEUES; queue++)
+        if (line < sweep_size(queue))
+          tr.pop((queue + 3) % NUM_SLOTS, queue, OP_POP, 1);
+    settle();
+    for (int queue = 0; queue < NUM_QUEUES; queue += 9)
+      expect_queue_registers(queue, "emptied queue");
+    case_end();
+  endtask
+
+  // REGISTER PORT
+  task automatic test_registers();
+    int tickets[$];
+    int queue;
+    int low_queue;
+    int queues[$];
+    logic [31:0] value;
+    logic [15:0] unmapped[$];
+
+    case_begin("register_reset_values");
+    cfg_expect(DROPPED_PUSHES, '0, "DROPPED_PUSHES after reset");
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      expect_engine_registers(engine, "engine after reset");
+      cfg_expect(engine_address(engine, 12), '0, "ENGINE_STATUS after reset");
+    end
+    for (int index = 0; index < 12; index++) begin
+      queue = index < 4 ? index : (index < 8 ? NUM_QUEUES - 12 + index : 4 * index + index % 4);
+      expect_queue_registers(queue, "queue after reset");
+    end
+    case_end();
+
+    case_begin("register_read_write");
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      engine_write(engine, 4, 32'hffff_ffff);
+      engine_write(engine, 8, 32'hffff_ffff);
+      engine_write(engine, 0, 32'hffff_fffe);
+      expect_engine_registers(engine, "engine written with ones");
+      engine_write(engine, 4, 32'(engine * 37 + 5));
+      engine_write(engine, 8, 32'(engine * 1000 + 3));
+      engine_write(engine, 0, 32'h0);
+      expect_engine_registers(engine, "engine written");
+    end
+    // Unaligned addresses
+    cfg_write_register(engine_address(2, 4) + 16'd3, 32'd77);
+    tr.engine_queue[2] = 77;
+    cfg_expect(engine_address(2, 4) + 16'd1, 32'd77, "ENGINE_QUEUE through an unaligned address");
+    cfg_expect(queue_address(5, 0) + 16'd2, config_value(tr.sb.base[5], tr.sb.size[5]), "QUEUE_CONFIG unaligned");
+    cfg_write_register(queue_address(6, 4), 32'hffff_ffff);
+    cfg_write_register(queue_address(6, 8), 32'hffff_ffff);
+    expect_queue_registers(6, "read-only queue registers after writes");
+    case_end();
+
+    case_begin("register_unmapped");
+    unmapped = '{16'h0004, 16'h0080, 16'h00fc, 16'h0110, 16'h011c, 16'h0190, 16'h0200, 16'h0ffc,
+                 16'h100c, 16'h17fc, 16'h2000, 16'h8000, 16'hfffc};
+    if (NUM_QUEUES < 256)
+      unmapped.push_back(queue_address(NUM_QUEUES, 0));
+    foreach (unmapped[index]) begin
+      cfg_write_register(unmapped[index], 32'hffff_ffff);
+      cfg_expect(unmapped[index], '0, "unmapped address");
+    end
+    for (int engine = 0; engine < NUM_ENGINES; engine++)
+      expect_engine_registers(engine, "engine after writes to unmapped addresses");
+    expect_queue_registers(0, "queue 0 after writes to unmapped addresses");
+    expect_queue_registers(NUM_QUEUES - 1, "last queue after writes to unmapped addresses");
+    case_end();
+
+    // Queue numbers without a queue
+    case_begin("queue_numbers");
+    if (NUM_QUEUES == (1 << QW)) begin
+      $display("every queue number exists at QUEUES_PER_SLICE = %0d, so no op is dropped", QUEUES_PER_SLICE);
+      for (int index = 0; index < 4; index++)
+        tr.push(index, NUM_QUEUES - 1 - index);
+      for (int index = 0; index < 4; index++)
+        tr.pop(index, NUM_QUEUES - 1 - index, OP_POP, 1);
+      settle();
+      cfg_expect(DROPPED_PUSHES, '0, "DROPPED_PUSHES with every queue number in use");
+    end else begin
+      for (int index = 0; index < 3; index++)
+        tr.push_missing(index, NUM_QUEUES + index);
+      tr.pop_missing(0, NUM_QUEUES, OP_POP);
+      tr.pop_missing(1, (1 << QW) - 1, OP_POP_PREDICATED);
+      settle();
+      cfg_expect(DROPPED_PUSHES, 32'd3, "DROPPED_PUSHES after three pushes to missing queues");
+      cfg_expect(queue_address(NUM_QUEUES, 0), '0, "QUEUE_CONFIG of a missing queue");
+      cfg_write_register(DROPPED_PUSHES, '0);
+      cfg_expect(DROPPED_PUSHES, '0, "DROPPED_PUSHES after a write");
+    end
+    cfg_write_register(DROPPED_PUSHES, 32'h1234);
+    cfg_expect(DROPPED_PUSHES, '0, "DROPPED_PUSHES after a write");
+    case_end();
+
+    // Region across line 511
+    case_begin("queue_config_wrap");
+    queue = queue_of(2, QUEUES_PER_SLICE - 1);
+    low_queue = queue_of(2, 0);
+    configure_queue(low_queue, 3, 13, 1);
+    configure_queue(queue, 500, 15, 1);
+    expect_queue_registers(queue, "reconfigured queue");
+    expect_queue_registers(low_queue, "reconfigured low queue");
+    for (int line = 0; line < 15; line++)
+      tr.push(line % NUM_SLOTS, queue);
+    for (int line = 0; line < 6; line++)
+      tr.push(0, low_queue);
+    settle();
+    expect_queue_registers(queue, "full wrapped queue");
+    for (int line = 0; line < 7; line++)
+      tr.pop(1, queue, OP_POP, 1);
+    settle();
+    for (int line = 0; line < 5; line++)
+      tr.push(2, queue);
+    settle();
+    expect_queue_registers(queue, "wrapped queue");
+    for (int line = 0; line < 13; line++)
+      tr.pop(3, queue, OP_POP, 1);
+    for (int line = 0; line < 6; line++)
+      tr.pop(3, low_queue, OP_POP, 1);
+    settle();
+    expect_queue_registers(queue, "emptied wrapped queue");
+    expect_queue_registers(low_queue, "emptied low queue");
+    case_end();
+
+    // Queue of size 0
+    case_begin("queue_size_zero");
+    queue = queue_of(3, 5);
+    configure_queue(queue, tr.sb.base[queue], 0, 1);
+    expect_queue_registers(queue, "queue of size 0");
+    tr.pop(1, queue, OP_POP_PREDICATED, 0);
+    tr.pop(1, queue, 2'd3, 0);
+    settle();
+    for (int line = 0; line < 4; line++)
+      tr.push(2, queue_of(0, 5));
+    settle();
+    tr.push(0, queue);
+    tr.pop(0, queue_of(0, 5), OP_POP, 1);
+    wait_cycles(50);
+    if (tr.responses[0] != tr.accepted_pops[0] - 1)
+      fail("a pop behind a push to a queue of size 0 returned");
+    configure_queue(queue, (queue / NUM_SLICES) * QUEUE_LINES, QUEUE_LINES, 0);
+    wait_slots_idle();
+    tr.pop(1, queue, OP_POP_PREDICATED, 1);
+    settle();
+    queues.delete();
+    queues.push_back(queue_of(0, 5));
+    queues.push_back(queue);
+    drain(queues);
+    case_end();
+
+    // QUEUE_CONFIG written while a slot pushes and another pops: lines held
+    // may be lost, every line pushed after the ack comes out in order.
+    case_begin("queue_config_busy");
+    queue = queue_of(1, 9);
+    tr.produce[0].push_back(queue);
+    tr.consume[1].push_back(queue);
+    tr.uncertain[queue] = 1;
+    tr.traffic_percent[0] = 100;
+    tr.traffic_percent[1] = 60;
+    tr.push_percent[0] = 100;
+    tr.traffic_on = 1;
+    wait_cycles(100);
+    for (int round = 0; round < 3; round++) begin
+      cfg_read_register(queue_address(queue, 8), value);
+      if (value > 32'(tr.sb.size[queue]))
+        fail($sformatf("QUEUE_COUNT read %0d in traffic, above the size %0d", value, tr.sb.size[queue]));
+      cfg_read_register(queue_address(queue, 4), value);
+      if (!region_holds(queue, int'(value[8:0])) || !region_holds(queue, int'(value[24:16])))
+        fail($sformatf("QUEUE_POINTERS read %h in traffic, outside the queue's lines", value));
+      configure_queue(queue, tr.sb.base[queue], round == 1 ? 8 : QUEUE_LINES, 0);
+      wait_cycles(60);
+    end
+    // Lines pushed before an ack may still fill the queue and hold back the
+    // producer's last pushes, so the consumer drains it.
+    tr.stop_traffic();
+    queues.delete();
+    queues.push_back(queue);
+    drain(queues, 1);
+    expect_queue_registers(queue, "queue after busy configuration writes");
+    configure_queue(queue, tr.sb.base[queue], QUEUE_LINES, 1);
+    for (int line = 0; line < 5; line++)
+      tr.push(2, queue);
+    settle();
+    expect_queue_registers(queue, "queue reconfigured when quiet");
+    drain(queues);
+    case_end();
+
+    // Back-to-back accesses
+    case_begin("register_back_to_back");
+    for (int index = 0; index < 8; index++) begin
+      tickets.push_back(cfg_submit(1, engine_address(index % NUM_ENGINES, 8), 32'(index * 111)));
+      tickets.push_back(cfg_submit(0, engine_address(index % NUM_ENGINES, 8), '0));
+    end
+    cfg_wait(tickets[$]);
+    for (int index = 0; index < 8; index++)
+      if (cfg_results[tickets[2 * index + 1]] !== 32'(index * 111))
+        fail($sformatf("back-to-back read of ENGINE_COUNT %0d returned %h", index % NUM_ENGINES,
+                       cfg_results[tickets[2 * index + 1]]));
+    for (int engine = 0; engine < NUM_ENGINES; engine++)
+      tr.engine_written(engine, 8, 32'((engine + 4) * 111));
+    case_end();
+  endtask
+
+  function automatic bit region_holds(int queue, int line);
+    int offset;
+    if (tr.sb.size[queue] == 0)
+      return line == tr.sb.base[queue];
+    offset = (line - tr.sb.base[queue] + SLICE_LINES) % SLICE_LINES;
+    return offset < tr.sb.size[queue];
+  endfunction
+
+  // RESETS OF ONE DOMAIN
+  task automatic background_traffic();
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      tr.produce[slot].push_back(queue_of(slot, 3));
+      tr.consume[slot].push_back(queue_of(slot, 3));
+      tr.produce[slot].push_back(queue_of((slot + 1) % NUM_SLICES, 4));
+      tr.consume[(slot + 1) % NUM_SLOTS].push_back(queue_of((slot + 1) % NUM_SLICES, 4));
+      tr.traffic_percent[slot] = 80;
+      tr.push_percent[slot] = 55;
+      tr.rsp_ready_percent[slot] = 80;
+    end
+    tr.fabric_feed.push_back(0);
+    tr.consume[2].push_back(queue_of(0, 11));
+    tr.fabric_feed_percent = 50;
+    tr.traffic_on = 1;
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    int queues[$];
+    bit restarted_done;
+    logic [31:0] restarted_value;
+    int acks_before;
+
+    // Core reset in traffic
+    case_begin("core_reset_in_traffic");
+    configure_queue(queue_of(2, 20), 40, 9, 1);
+    engine_start(0, 0, queue_of(0, 11), 0);
+    for (int line = 0; line < 5; line++)
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        tr.push(slot, queue_of(slot, 20 + slot));
+    background_traffic();
+    wait_cycles(300);
+    // An odd number of register accesses leaves the toggle handshake set.
+    engine_write(1, 8, 32'd17);
+    engine_write(1, 8, 32'd18);
+    engine_write(1, 8, 32'd19);
+    wait_cycles(100 + tr.rng.below(20));
+    fork
+      begin
+        // This write is pending when the reset comes, and must be done once
+        // the register port is out of reset.
+        cfg_write_register(engine_address(2, 8), 32'd321);
+      end
+      begin
+        wait_cycles(2);
+        core_reset_pulse(40);
+      end
+    join
+    tr.engine_count[2] = 321;
+    // The first cycle after the reset: every slot and the fabric offer at once.
+    // Engine 3 is still disabled, so its region keeps the line until later.
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      tr.push(slot, queue_of(slot, 26));
+    tr.fabric_send(3, queue_of(3, 29));
+    wait_slots_idle();
+    cfg_expect(engine_address(2, 8), 32'd321, "write held across rst_core_n");
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      tr.pop(slot, queue_of(slot, 26), OP_POP, 1);
+    settle();
+    case_end();
+
+    case_begin("core_reset_state");
+    for (int queue = 0; queue < NUM_QUEUES; queue++)
+      tr.pop(queue % NUM_SLOTS, queue, OP_POP_PREDICATED, 0);
+    settle();
+    cfg_expect(DROPPED_PUSHES, '0, "DROPPED_PUSHES after rst_core_n");
+    expect_queue_registers(queue_of(2, 20), "reconfigured queue after rst_core_n");
+    expect_queue_registers(queue_of(1, 21), "filled queue after rst_core_n");
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      if (engine != 2)
+        expect_engine_registers(engine, "engine after rst_core_n");
+      cfg_expect(engine_address(engine, 12), '0, "ENGINE_STATUS after rst_core_n");
+    end
+    engine_start(3, 0, queue_of(3, 29), 0);
+    tr.pop(3, queue_of(3, 29), OP_POP, 1);
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      tr.push(slot, queue_of(slot, 27));
+      tr.pop(slot, queue_of(slot, 27), OP_POP, 1);
+    end
+    settle();
+    engine_stop(3);
+    case_end();
+
+    // Register reset in traffic
+    case_begin("cfg_reset_in_traffic");
+    engine_start(0, 0, queue_of(0, 11), 0);
+    background_traffic();
+    wait_cycles(200);
+    engine_write(1, 8, 32'd41);
+    engine_write(1, 8, 32'd42);
+    engine_write(1, 8, 32'd43);
+    acks_before = cfg_acks;
+    fork
+      begin
+        cfg_read_register(engine_address(1, 8), restarted_value);
+      end
+      begin
+        repeat (2) @(posedge clk_cfg);
+        cfg_reset_pulse(6);
+      end
+    join
+    if (restarted_value !== 32'd43)
+      fail($sformatf("read pending across rst_cfg_n returned %h, expected 43", restarted_value));
+    if (cfg_acks - acks_before != 1)
+      fail($sformatf("the access pending across rst_cfg_n got %0d acks", cfg_acks - acks_before));
+    wait_cycles(200);
+    // Access right after rst_cfg_n
+    cfg_reset_pulse(5);
+    cfg_expect(engine_address(1, 8), 32'd43, "read in the first cycle after rst_cfg_n");
+    engine_write(1, 8, 32'd44);
+    cfg_expect(engine_address(1, 8), 32'd44, "write after rst_cfg_n");
+    wait_cycles(200);
+    tr.stop_traffic();
+    settle();
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      tr.rsp_ready_percent[slot] = 100;
+    engine_stop(0);
+    drain_all();
+    case_end();
+
+    case_begin("core_reset_with_read_pending");
+    fork
+      begin
+        cfg_read_register(queue_address(9, 0), value);
+      end
+      begin
+        repeat (2) @(posedge clk_cfg);
+        core_reset_pulse(30);
+      end
+    join
+    if (value !== config_value(tr.sb.base[9], tr.sb.size[9]))
+      fail($sformatf("read pending across rst_core_n returned %h", value));
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      tr.push(slot, queue_of(slot, 28));
+      tr.pop(slot, queue_of(slot, 28), OP_POP, 1);
+    end
+    settle();
+    case_end();
+  endtask
+
+  // MAIN
+  initial begin
+    bit known;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("trace_queue=%d", bench_log::trace_queue))
+      bench_log::trace_queue = -1;
+    if (!$value$plusargs("trace_slot=%d", trace_slot))
+      trace_slot = -1;
+    tr = new(seed);
+    if (test_name == "workload")
+      cycle_limit = 40000;
+    else
+      cycle_limit = 60000;
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // Power-on reset
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    core_reset_from = 4;
+    core_reset_until = 40;
+    core_ready_by = 0;
+    core_reset_watch = 1;
+    wait_cycles(40);
+    #(period_ns * 0.3);
+    rst_core_n = 1;
+    rst_cfg_n = 1;
+    core_reset_until = bench_log::now + 1;
+    core_ready_by = bench_log::now + 3;
+    wait_cycles(4);
+    cfg_checking = 1;
+    tr.last_progress = bench_log::now;
+    bench_active = 1;
+    wait_cycles(4);
+
+    known = 1;
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random(6000);
+      "stalls": test_stalls();
+      "collisions": test_collisions();
+      "replay": test_replay();
+      "engines": test_engines();
+      "registers": test_registers();
+      "resets": test_resets();
+      "queues": test_queues();
+      default: known = 0;
+    endcase
+    if (!known)
+      fail($sformatf("no test named '%s'", test_name));
+
+    bench_log::case_name = "final";
+    wait_slots_idle();
+    wait_cycles(20);
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      if (tr.outstanding[slot].size() != 0)
+        fail($sformatf("slot %0d still waits for %0d responses", slot, tr.outstanding[slot].size()));
+    finish_bench();
+  end
+
+endmodule
