@@ -25,6 +25,21 @@ FORCE:
 # slice's timing views, so these are built just before it.
 CI_STEPS := grade synth slice-place check-floorplan equiv-slice early-slice slice-abstract early-top
 
+# TEST
+# The test command of the README: sign-off's function checks on the RTL of
+# both levels, then CI's part of the flow.
+SIGNOFF_JOBS := 12
+
+.PHONY: test function
+test: function ci
+
+function:
+	signoff lock
+	signoff run signoff/alnair_lsu.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/ci/alnair_lsu.function
+	signoff run signoff/lsu_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out build/signoff/ci/lsu_slice.function
+
 ci:
 	@mkdir -p build/ci
 	@for step in $(CI_STEPS); do \

@@ -1,0 +1,45 @@
+include = "signoff/alnair_lsu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/alnair_lsu/synth.v"
+def = "build/alnair_lsu/6_final.def"
+gds = "build/alnair_lsu/alnair_lsu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/alnair_lsu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/alnair_lsu.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "lsu_slice"
+lef = "build/lsu_slice/lsu_slice.lef"
+gds = "build/lsu_slice/lsu_slice.gds"
+lib = { slow = "build/lsu_slice/lsu_slice_slow.lib", fast = "build/lsu_slice/lsu_slice_fast.lib", typical = "build/lsu_slice/lsu_slice_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+[power]
+workload = "test=workload"
+from_ns = "mix_window_start_ns"
+to_ns = "mix_window_end_ns"
+
+[[coverage.exclude]]
+module = "top_registers"
+text = ["dropped_pushes <= '1", "else if (dropped_sum[32])"]
+reason = "DROPPED_PUSHES counts pushes to missing queue numbers, and at 32 queues per slice every queue number exists, so the count never reaches saturation"
