@@ -27,9 +27,9 @@ are runs of the top-level testbench (+test=NAME).
        of a rejected epoch, and the requester replays from the rejected op
        with the next epoch. The handling of a crossbar loss was changed
        again by P1.
-     - Message model. +test=collisions, with a slice rejection and a
-       crossbar loss of the next op of the same stream, into the same slice
-       and into another.
+     - Message model. +test=replay and +test=protocol, with a slice
+       rejection and a crossbar loss of the next op of the same stream, into
+       the same slice and into another.
    * - R2
      - Slot 0 pushes q1 (slice 1), then pops q0 (slice 0). The one-cycle
        bubble on a change of slice returns the pop 8 cycles after its
@@ -41,9 +41,9 @@ are runs of the top-level testbench (+test=NAME).
        other slices and cancel the next op of that stream at the end of the
        loop. A lane B op that used a cancelled lane A update is cancelled
        too. The path is about 660 ps underated and both levels budget it.
-     - Cycle model. +test=workload, with pop latency and sustained rate on
-       slice-alternating streams. Flat timing of the cancel path after
-       routing.
+     - Cycle model. +test=replay (pop latency on slice-alternating streams)
+       and +test=workload (sustained rate with alternating slices). Flat
+       timing of the cancel path after routing.
    * - R3
      - A slot that pops every cycle holds each window entry for 9 cycles, so
        8 entries give 8 pops in 9 cycles and four slots 3.56 accesses a
@@ -51,7 +51,7 @@ are runs of the top-level testbench (+test=NAME).
      - high
      - 10 entries, derived in the specification (one more for a re-offer).
      - +test=workload (sustained accesses a cycle, with pops only and with a
-       mix). +test=window.
+       mix). +test=stalls.
    * - R4
      - After an odd number of accesses, rst_cfg_n alone clears the cfg
        toggle, the core half sees a change and repeats a stale access, and
@@ -61,7 +61,7 @@ are runs of the top-level testbench (+test=NAME).
      - The crossing is reset as one unit. Each half is held in reset while
        either pin is asserted, and cfg_ack stays low until the core half is
        out of reset.
-     - +test=reset_cfg and +test=reset_core, each with a reset during a
+     - +test=resets, each with a reset during a
        register access and an access in the first cycle after reset ends.
    * - R5
      - Queue 5 holds count 3 when rst_core_n is asserted alone. No op
@@ -69,7 +69,7 @@ are runs of the top-level testbench (+test=NAME).
        3. After reset a predicated pop returns rsp_hit set with stale data.
      - high
      - Every clock gate is open while the synchronized reset is asserted.
-     - +test=reset_core, with a reset in mid-traffic and then a predicated
+     - +test=resets, with a reset in mid-traffic and then a predicated
        pop of every queue. The four-state reset simulation.
    * - R6
      - The four SRAMs of a slice draw 14 mW in about 10,100 um2 (1.38
@@ -109,7 +109,7 @@ are runs of the top-level testbench (+test=NAME).
      - The slot ports and the engine configuration check the number. A push
        to a missing queue is dropped and counted, a pop returns rsp_hit
        clear, and register reads return 0.
-     - +test=review with out-of-range numbers, where the chosen size has
+     - +test=registers with out-of-range numbers, where the chosen size has
        them. At 32 queues a slice every number names a queue and no run can
        reach the check.
    * - R10
@@ -137,10 +137,13 @@ are runs of the top-level testbench (+test=NAME).
        selection logic, about 24,000 cells against the estimate of 16,000.
        Four clk_core chains would hold about 2,000 flops each.
      - medium
-     - The top is budgeted at about 24,000 cells with ten clk_core chains.
-       QUEUES_PER_SLICE and the slice outline follow from the first
-       synthesis.
-     - Cell count per unit of the first synthesis, recorded with the runs.
+     - The top is budgeted at about 24,000 cells with at least eight
+       clk_core chains. QUEUES_PER_SLICE and the slice outline follow from
+       the first synthesis. The first synthesis gave 55,512 cells, 43,721
+       with inferred clock gates, still above the budget; the top has twelve
+       clk_core chains of about 935 flops.
+     - Cell count per unit of the first synthesis (run records synthesis and
+       qps_trial).
    * - R13
      - With the whole response select near each requester, all 1,080 slice
        response wires cross the middle of the die. With about 700 request
@@ -160,4 +163,13 @@ are runs of the top-level testbench (+test=NAME).
      - A crossbar loss keeps the epoch. The requester offers the same op
        with the same epoch again and issues nothing younger of that stream
        until it wins, so only a slice rejection ends an epoch.
-     - Message model, whose counterexample is a case of +test=collisions.
+     - Message model, whose counterexample is a case of +test=protocol.
+   * - P2
+     - A slice rejects op W of a stream, and the next op X of the same stream
+       is in the same slice's loop one cycle later. With the cancel compare
+       fed only by the other slices, X takes effect, because the drop state
+       learns W's epoch only at the end of X's cycle.
+     - critical
+     - Every slice cancels on all slices' registered rejections, its own
+       lanes included.
+     - Cycle model, whose counterexample is a case of +test=protocol.

@@ -285,7 +285,10 @@ is dropped silently, with no side effect, no resolution and no response.
 Cancel. The drop acts from the edge after the rejection is registered, which
 is one op too late. The top therefore wires each slice's res_a and res_b
 reject, stream and epoch straight to the squash inputs of the other three
-slices, and a slice uses its own two lanes the same way. A registered
+slices, and a slice uses its own two lanes the same way. The own lanes are needed:
+the cycle model found that an op of the same stream one cycle behind a
+rejection in the same slice otherwise takes effect before the rejected op is
+replayed. A registered
 rejection of stream s and epoch e seen in cycle n cancels, at the end of the
 loop in cycle n, the state write, bank command, write-buffer write, response
 and resolution of the op of stream s and epoch e that is in the loop in that
@@ -303,6 +306,12 @@ current epoch advances the epoch by one (modulo 4) and replays from the
 rejected op (found by its tag) in order. Every younger op of that stream that
 had been issued is sent again, and an op waiting for a crossbar lane is
 resent with the new epoch. Resolutions of other epochs are ignored.
+
+Waiting ops. A slot or engine whose op is rejected twice in a row (a pop that
+keeps finding its queue empty, say) keeps a single op in flight until one of
+its ops completes, so a waiting stream does not take a crossbar lane every
+cycle from streams that can make progress. This only holds back issue; order
+and outcomes are those of the replay rule.
 
 Two epoch bits are enough. An op reaches the loop three cycles after it is
 issued, and an epoch can end no earlier than five cycles after its first op
@@ -403,9 +412,12 @@ um2 on average.
      - 10,498
      - 112.2 x 93.5
 
-We plan with about 110 x 92 um, snapped to the 0.054 um site and the 0.27 um
-row. The measured cell area and the outline that follows from it are **to be
-filled in from the first synthesis**.
+We planned with about 110 x 92 um. The first synthesis with clock gating gave
+14,982 cells in 2,610 um2 of cells with scan flops counted (run record
+synthesis), so cells and macros come to about 5,310 um2 and the core at 54%
+to about 9,830 um2. The flow snaps that to a core of 108.864 x 90.720 um (the
+0.054 um site and the 0.27 um row) inside a die of 111.024 x 92.880 um, which
+is 1.20:1. After placement and repair the core holds 57%.
 
 All slice ports are on the north edge, on M3 and M5. The four SRAMs sit along
 the south edge as two mirrored pairs, bank 0 west and bank 1 east. Their pins
@@ -636,13 +648,18 @@ the plan, and 16 to 48 are accepted. It is set after the first synthesis to
 bring the total nearest 104,000 cells, and the slice outline follows. We
 estimate a queue at about 200 cells (47 flops, their write multiplexers, two
 clock gates and a share of the read multiplexers), so four queues more or
-fewer a slice move the total by about 3,200 cells. On these estimates the
-total is about 112,000 at 32 queues, and about 22 to 24 queues a slice would
-bring it near 104,000. Throughput does not depend on the choice.
+fewer a slice move the total by about 3,200 cells. Throughput does not depend on the choice.
 
-**To be filled in from the first synthesis:** the measured cells of a slice
-and of the top at 32 queues, the chosen QUEUES_PER_SLICE and the total it
-gives.
+The first synthesis at 32 queues gave 16,291 cells a slice and 55,512 for
+the top. Most of the top's excess over the estimate is enable multiplexers,
+because ASAP7 has no flop with an enable, so synthesis now infers clock gates
+on enables of eight bits or more, and the counts became 14,982 and 43,721.
+Trial synthesis over 16 to 48 queues (run record qps_trial) gives a slice
+about 300 cells larger for each queue and a top that barely moves. By
+synthesized cells, 32 queues give 103,655 in all, the nearest to 104,000, so
+QUEUES_PER_SLICE stays 32. The top is far above the estimate of 16,000 and
+the 24,000 of our budget; its cells are the op windows, the crossbar and the
+response select, and nothing is cut to reach a size.
 
 At a size where 4 x QUEUES_PER_SLICE is not a power of two (48, for example),
 some queue numbers name no queue. The slot ports and the engine
