@@ -41,5 +41,5 @@ to_ns = "mix_window_end_ns"
 
 [[coverage.exclude]]
 module = "top_registers"
-text = ["dropped_pushes <= '1", "else if (dropped_sum[32])"]
+text = ["else if (dropped_sum[32])"]
 reason = "DROPPED_PUSHES counts pushes to missing queue numbers, and at 32 queues per slice every queue number exists, so the count never reaches saturation"
