@@ -41,6 +41,7 @@
       "rtl/xbar_request.sv",
       "rtl/xbar_response.sv",
       "rtl/xbar_response_half.sv",
+      "macros/fakeregfile_128x64.v",
       "tb/lsu_reference.sv",
       "tb/alnair_lsu_tb.sv"
     ],
