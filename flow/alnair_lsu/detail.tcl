@@ -3,11 +3,16 @@ source $grade_dir/$level.layers.tcl
 set_routing_layers -signal $signal_layers -clock $grade_clock_layers
 
 # REPAIR
-# Setup repair rebuffers, so the slew and load limits are repaired again
-# after it.
+# The first setup repair leaves out the buffering pass, which rebuffers
+# thousands of nets on paths that already meet. The full repair runs only if
+# a miss is left. Both may add buffers, so the slew and load limits are
+# repaired again after them.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffering
+if {[worst_slack -max] < 0} {
+    repair_timing -setup
+}
 repair_design
 
 # LEGAL PLACEMENT

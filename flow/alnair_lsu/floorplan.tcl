@@ -18,7 +18,7 @@ set east_width [expr {$core_width - $west_width - 4 * $slice_width - 3 * $slice_
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, slices %.3f x %.3f um, east end %.1f um" \
           $core_width $core_height $die_width $die_height $slice_width $slice_height $east_width]
 set regfile_width [expr {[[[ord::get_db] findMaster fakeregfile_128x64] getWidth] / $units}]
-if {$east_width < 4 * ($regfile_width + $regfile_gap)} {
+if {$east_width < $regfile_width + 2 * $macro_halo} {
     error "no room for the register files at the east end"
 }
 initialize_floorplan -site asap7sc7p5t \
@@ -46,40 +46,79 @@ for {set slice 0} {$slice < 3} {incr slice} {
 }
 
 # REGISTER FILES
-# The fabric buffers sit along the south edge at the east end, below the
-# fabric pins, with their pins facing the stream engines to the west.
+# One column against the east edge of the core, under the fabric pins, each
+# facing west so that all four pin edges open onto the stream engines. The
+# ingress pair is on top, next to the stream arbiter that reads it in the
+# cycle of its pick, and the egress pair under it.
 set regfiles [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *] {get_full_name $cell}]]
 if {[llength $regfiles] != 4} {
     error "expected 4 fakeregfile_128x64, found [llength $regfiles]"
 }
-set x [expr {$core_margin + $core_width - 4 * ($regfile_width + $regfile_gap) + $regfile_gap}]
+set regfiles [concat [lsearch -all -inline $regfiles *ingress*] [lsearch -all -inline $regfiles *egress*]]
+set regfile_height [expr {[[[ord::get_db] findMaster fakeregfile_128x64] getHeight] / $units}]
+set x [expr {$core_margin + floor(($core_width - $regfile_width) / $site_width) * $site_width}]
+set top [expr {$core_margin + $core_height}]
+set y_positions {}
 foreach regfile $regfiles {
-    place_macro -macro_name $regfile -location [list $x $core_margin] -orientation R0
-    set x [expr {$x + $regfile_width + $regfile_gap}]
+    set y [expr {$core_margin + floor(($top - $regfile_height - $core_margin) / $row_height) * $row_height}]
+    lappend y_positions $y
+    set top [expr {$y - 2 * $macro_halo}]
+}
+if {[lindex $y_positions end] < $core_margin} {
+    error "the register files do not fit in one column"
+}
+foreach regfile $regfiles y $y_positions {
+    place_macro -macro_name $regfile -location [list $x $y] -orientation R0
 }
 
 # NORTH PINS
-# Spread evenly over the edge in the DSP core's order.
-set north_ports {}
-foreach group $north_groups {
-    regexp {^(slot|fab)} $group -> kind
-    set fields [dict get $north_fields $kind]
-    foreach field $fields {
-        set bits [lsort -dictionary [lmap port [get_ports ${group}_$field*] {get_full_name $port}]]
-        foreach bit $bits {
-            if {[regexp "^${group}_${field}(\\\[\\d+\\\])?\$" $bit]} {
-                lappend north_ports $bit
+# In the DSP core's order, bits ascending. Each slot's pins are spread over
+# its own slice and the fabric's over the east end, so that a slot's port
+# logic sits straight above its slice and the fabric port beside its buffers.
+proc north_ports {groups} {
+    global north_fields
+    set ports {}
+    foreach group $groups {
+        regexp {^(slot|fab)} $group -> kind
+        foreach field [dict get $north_fields $kind] {
+            set bits [lsort -dictionary [lmap port [get_ports ${group}_$field*] {get_full_name $port}]]
+            foreach bit $bits {
+                if {[regexp "^${group}_${field}(\\\[\\d+\\\])?\$" $bit]} {
+                    lappend ports $bit
+                }
             }
         }
     }
+    return $ports
 }
-set pitch [expr {($core_width - 4.0) / [llength $north_ports]}]
-set x [expr {$core_margin + 2.0 + $pitch / 2}]
-foreach port $north_ports {
-    place_pin -pin_name $port -layer $north_layer -location [list $x $die_height] -force_to_die_boundary
-    set x [expr {$x + $pitch}]
+
+proc spread_pins {ports west east} {
+    global north_layer die_height
+    set pitch [expr {($east - $west) / [llength $ports]}]
+    set x [expr {$west + $pitch / 2}]
+    foreach port $ports {
+        place_pin -pin_name $port -layer $north_layer -location [list $x $die_height] -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+    }
+    return $pitch
 }
-puts "north edge: [llength $north_ports] pins, one every [format %.3f $pitch] um"
+
+set north_count 0
+for {set slot 0} {$slot < 4} {incr slot} {
+    set box [[$block findInst u_slice$slot] getBBox]
+    set ports [north_ports [lindex $north_groups $slot]]
+    set pitch [spread_pins $ports [expr {[$box xMin] / $units}] [expr {[$box xMax] / $units}]]
+    puts [format "north edge: slot%d, %d pins, one every %.3f um" $slot [llength $ports] $pitch]
+    incr north_count [llength $ports]
+}
+set ports [north_ports [lrange $north_groups 4 end]]
+set east_start [expr {[[[$block findInst u_slice3] getBBox] xMax] / $units}]
+set pitch [spread_pins $ports $east_start [expr {$core_margin + $core_width}]]
+puts [format "north edge: fabric, %d pins, one every %.3f um" [llength $ports] $pitch]
+incr north_count [llength $ports]
+if {$north_count != [llength [get_ports {slot* fab_*}]]} {
+    error "north edge: $north_count pins placed, not every slot and fabric port"
+}
 
 # WEST PINS
 place_pins -hor_layers $west_layers -ver_layers $north_layer \

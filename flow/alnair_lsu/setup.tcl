@@ -9,7 +9,6 @@ set core_margin 1.08
 set slice_channel 10.8              ;# at most 12 um between slices
 set strip_height 75.6               ;# crossbar and response buses above the slices
 set west_width 43.2                 ;# register port
-set regfile_gap 5.4                 ;# pin side of each register file
 set macro_halo 1.08
 
 # PINS
@@ -21,6 +20,16 @@ set north_fields {
 }
 set north_layer M5
 set west_layers {M4 M6}
+
+# PLACEMENT
+# Sizes of the placement guides in the strip. The slot ports take its top,
+# the lane selection the band under them, and the first response stage and
+# the round robin the band along the slices.
+set slot_band 27.0                  ;# slot ports, under the north pins
+set lane_band 16.2                  ;# lane selection and registers
+set response_band 32.4              ;# first response stage and round robin
+set response_width 86.4             ;# first response stage, across a slice gap
+set arbitration_width 32.4          ;# round robin of the request crossbar
 
 # ROUTING
 set signal_layers M2-M7
