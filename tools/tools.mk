@@ -39,6 +39,12 @@ define simulate
 poppy sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads $(BENCH_THREADS) $(3)
 endef
 
+# Netlists in four states from unknown, with the cell models' timing off.
+# $(call simulate_netlist,FILE_LIST,TOP,THREADS,DEFINES_AND_PLUSARGS)
+define simulate_netlist
+poppy sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps -nospecify --threads $(3) $(4)
+endef
+
 # A missing tool stops the build here rather than in the middle of a stage.
 .PHONY: tools-present
 tools-present:

@@ -1,0 +1,1 @@
+lappend detail_route_options -droute_time_limit 2400
