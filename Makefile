@@ -89,12 +89,14 @@ build/alnair_lsu/synth.v: build/alnair_lsu/synth.inputs
 
 # LAYOUT
 # Each stage starts from the database of the one before and leaves a DEF
-# beside it. The top floorplans against the placed slice's abstract and
-# timing view.
+# beside it. The top floorplans against the routed slice's abstract and
+# timing views (flow/backend.mk); CI's early run of the top reads views of the
+# placed slice, kept apart under build/lsu_slice/placed.
 slice-place: build/lsu_slice/3_place.odb
 slice-detail: build/lsu_slice/4_detail.odb
-slice-abstract: build/lsu_slice/lsu_slice.lef build/lsu_slice/lsu_slice_typical.lib \
-	build/lsu_slice/lsu_slice_fast.lib
+PLACED_VIEWS := build/lsu_slice/placed/lsu_slice.lef build/lsu_slice/placed/lsu_slice_slow.lib \
+	build/lsu_slice/placed/lsu_slice_typical.lib build/lsu_slice/placed/lsu_slice_fast.lib
+slice-abstract: $(PLACED_VIEWS)
 top-place: build/alnair_lsu/3_place.odb
 top-detail: build/alnair_lsu/4_detail.odb
 
@@ -132,11 +134,13 @@ build/%/4_detail.odb: build/%/4_detail.inputs
 	$(call layout_stage,$*,detail)
 	@cat build/$*/4_detail.summary.rpt
 
-build/lsu_slice/lsu_slice.lef build/lsu_slice/lsu_slice_slow.lib: build/lsu_slice/abstract.inputs
+build/lsu_slice/placed/lsu_slice.lef build/lsu_slice/placed/lsu_slice_slow.lib &: build/lsu_slice/abstract.inputs
 	$(call layout_stage,lsu_slice,abstract,slow)
 
-build/lsu_slice/lsu_slice_%.lib: build/lsu_slice/abstract.inputs
+build/lsu_slice/placed/lsu_slice_%.lib: build/lsu_slice/abstract.inputs
 	$(call layout_stage,lsu_slice,abstract,$*)
+
+include flow/backend.mk
 
 .PRECIOUS: build/%/synth.inputs build/%/1_floorplan.inputs build/%/2_pdn.inputs \
 	build/%/3_place.inputs build/%/4_detail.inputs build/lsu_slice/abstract.inputs \
@@ -171,10 +175,9 @@ early-slice: build/lsu_slice/3_place.odb
 	signoff run signoff/lsu_slice.toml -j $(FLOW_THREADS) --early build/lsu_slice/3_place.def \
 		--out build/signoff/ci/lsu_slice.early
 
-early-top: build/alnair_lsu/synth.v build/lsu_slice/lsu_slice.lef build/lsu_slice/lsu_slice_typical.lib \
-		build/lsu_slice/lsu_slice_fast.lib
+early-top: build/alnair_lsu/synth.v $(PLACED_VIEWS)
 	signoff run signoff/alnair_lsu.toml -j $(FLOW_THREADS) --early build/alnair_lsu/synth.v \
-		--out build/signoff/ci/alnair_lsu.early
+		-D slice_views=build/lsu_slice/placed --out build/signoff/ci/alnair_lsu.early
 
 # QUEUES PER SLICE
 # Both levels synthesized at each size, from a copy of the package with the

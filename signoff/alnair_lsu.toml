@@ -1,6 +1,10 @@
 include = "signoff/alnair_lsu.limits.toml"
 design = "design.json"
 
+# The slice's views: the routed ones, or the placed ones for an early run.
+[vars]
+slice_views = "build/lsu_slice"
+
 [files]
 synth = "build/alnair_lsu/synth.v"
 def = "build/alnair_lsu/6_final.def"
@@ -24,9 +28,9 @@ model = ["macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "lsu_slice"
-lef = "build/lsu_slice/lsu_slice.lef"
+lef = "$slice_views/lsu_slice.lef"
 gds = "build/lsu_slice/lsu_slice.gds"
-lib = { slow = "build/lsu_slice/lsu_slice_slow.lib", fast = "build/lsu_slice/lsu_slice_fast.lib", typical = "build/lsu_slice/lsu_slice_typical.lib" }
+lib = { slow = "$slice_views/lsu_slice_slow.lib", fast = "$slice_views/lsu_slice_fast.lib", typical = "$slice_views/lsu_slice_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,42 @@
+set clock_tree_built 1
+source flow/backend.tcl
+set clock_ports clk_core
+load_scenes 5_2_route
+source $grade_dir/$level.layers.tcl
+set_routing_layers -signal $signal_layers -clock $grade_clock_layers
+set upper_clock_nets [concat {*}[lmap port $clock_ports {upper_clock_nets $port}]]
+run_hook clock_layers
+
+# ROUTED TIMING
+extract_routed $build_dir/5_3_eco.spef
+report_backend $build_dir/5_3_eco.before
+
+# REPAIR
+# Cells are sized and buffered on extracted wires. Only the nets whose pins
+# changed are routed again, and the rest of the route stays.
+if {![timing_met $clock_ports] || [constant_net_violations scan_en] > 0} {
+    remove_fillers
+    set routed [routed_net_pins]
+    global_route -start_incremental
+    buffer_bare_ports BUFx2_ASAP7_75t_R $clock_ports
+    repair_design -slew_margin 10
+    repair_timing -setup -setup_margin 5
+    repair_timing -hold -hold_margin 6
+    repair_design -slew_margin 10
+    repair_constant_nets scan_en
+    detailed_placement
+    check_placement -verbose
+    destroy_changed_wires $routed
+    global_route -end_incremental
+    set detail_route_options [list -output_drc $build_dir/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1]
+    run_hook detail_route
+    detailed_route {*}$detail_route_options
+    stop_on_route_violations $build_dir/5_3_eco
+}
+
+check_supplies
+save_stage 5_3_eco
+
+extract_routed $build_dir/5_3_eco.spef
+report_backend $build_dir/5_3_eco
+report_clock_layers $grade_clock_layers $build_dir/5_3_eco $clock_ports
