@@ -69,7 +69,8 @@
       "+test=engines",
       "+test=registers",
       "+test=resets",
-      "+test=queues"
+      "+test=queues",
+      "+test=protocol"
     ],
     "timescale": "1ns/1ps"
   },

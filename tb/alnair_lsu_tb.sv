@@ -136,11 +136,14 @@ module alnair_lsu_tb;
   longint cycle_limit = 200000;
   bit bench_active = 0;                 // drivers and monitors run
   int trace_slot = -1;                  // +trace_slot=N prints that slot's ports every cycle
+  string only_case = "";                // +case=NAME runs that case alone, where a test offers it
 
   slot_op current[NUM_SLOTS];
   bit offering[NUM_SLOTS] = '{default: 0};
   bit ready_before[NUM_SLOTS] = '{default: 0};
   bit rsp_taking[NUM_SLOTS] = '{default: 0};
+  bit rsp_waiting[NUM_SLOTS] = '{default: 0};   // offered and not taken at the last edge
+  logic [128:0] rsp_held[NUM_SLOTS];
 
   fabric_line fabric_current;
   bit fabric_offering = 0;
@@ -197,6 +200,14 @@ module alnair_lsu_tb;
       rsp_taking[slot] = 0;
     end
     take = !tr.rsp_hold[slot] && tr.rng.chance(tr.rsp_ready_percent[slot]);
+    if (rsp_waiting[slot]) begin
+      if (slot_rsp_valid[slot] !== 1'b1)
+        fail($sformatf("slot %0d: slotN_rsp_valid fell before the response was taken", slot));
+      else if ({slot_rsp_hit[slot], slot_rsp_data[slot]} !== rsp_held[slot])
+        fail($sformatf("slot %0d: slotN_rsp_hit or slotN_rsp_data changed before the response was taken", slot));
+    end
+    rsp_waiting[slot] = slot_rsp_valid[slot] === 1'b1 && !take;
+    rsp_held[slot] = {slot_rsp_hit[slot], slot_rsp_data[slot]};
     if (slot_rsp_valid[slot] === 1'b1) begin
       tr.response_seen(slot);
       if (take)
@@ -229,6 +240,42 @@ module alnair_lsu_tb;
     fab_in_tlast = tr.rng.chance(50);
   endfunction
 
+  // Egress turns. The bench fills the first engine's region before the
+  // others, so a few of its lines can leave before the others have a line
+  // ready. From then on every line must come from the next engine, in
+  // engine order, that still has lines.
+  localparam int TURN_LEAD_LIMIT = 4;
+
+  bit turn_check = 0;
+  int turn_first = 0;
+  int turn_left[NUM_ENGINES];
+  int turn_last = -1;
+  int turn_lead = 0;
+
+  function automatic void egress_turn(int engine);
+    int expected;
+    if (!turn_check)
+      return;
+    expected = -1;
+    if (turn_last < 0) begin
+      expected = turn_first;
+    end else if (turn_lead > 0 && turn_lead < TURN_LEAD_LIMIT && engine == turn_first && turn_left[engine] > 0) begin
+      expected = engine;
+    end else begin
+      for (int step = 1; step <= NUM_ENGINES && expected < 0; step++)
+        if (turn_left[(turn_last + step) % NUM_ENGINES] > 0)
+          expected = (turn_last + step) % NUM_ENGINES;
+    end
+    if (engine != expected)
+      fail($sformatf("fab_out sent a line of engine %0d after engine %0d, expected engine %0d", engine, turn_last,
+                     expected));
+    turn_lead = (turn_lead > 0 && engine == turn_first) ? turn_lead + 1 : 0;
+    if (turn_last < 0)
+      turn_lead = 1;
+    turn_left[engine]--;
+    turn_last = engine;
+  endfunction
+
   function automatic void watch_fabric_out();
     bit take;
     logic [130:0] offered;
@@ -245,8 +292,10 @@ module alnair_lsu_tb;
         fail("fab_out changed its line while tvalid was high and tready low");
       if ($isunknown(fab_out_tdest) || $isunknown(fab_out_tlast))
         fail("fab_out_tdest or fab_out_tlast is unknown with tvalid high");
-      else if (take)
+      else if (take) begin
+        egress_turn(int'(fab_out_tdest));
         tr.egress_line(int'(fab_out_tdest), fab_out_tdata, fab_out_tlast);
+      end
       fabric_out_taking = take;
       fabric_out_waiting = !take;
     end else begin
@@ -332,6 +381,8 @@ module alnair_lsu_tb;
   int cfg_completed = 0;
   int cfg_restarts = 0;
   int cfg_acks = 0;
+  int cfg_latency_low = 0;
+  int cfg_latency_high = 0;
   bit cfg_busy = 0;
   bit cfg_ack_before = 0;
   bit cfg_checking = 0;
@@ -392,6 +443,10 @@ module alnair_lsu_tb;
             if (!restarted && (latency < CFG_LATENCY_MIN || latency > CFG_LATENCY_MAX))
               fail($sformatf("register access at %h held cfg_req for %0d clk_cfg cycles up to its ack",
                              request.address, latency));
+            if (!restarted) begin
+              cfg_latency_low = (cfg_latency_low == 0 || latency < cfg_latency_low) ? latency : cfg_latency_low;
+              cfg_latency_high = latency > cfg_latency_high ? latency : cfg_latency_high;
+            end
             if (request.write && rdata !== '0)
               fail($sformatf("cfg_rdata is %h with the ack of a write", rdata));
             if (!request.write && $isunknown(rdata))
@@ -625,6 +680,10 @@ module alnair_lsu_tb;
   int case_count = 0;
   int cases_failed = 0;
 
+  function automatic bit case_selected(string name);
+    return only_case == "" || only_case == name;
+  endfunction
+
   task automatic case_begin(string name);
     bench_log::case_name = name;
     bench_log::case_errors = 0;
@@ -640,6 +699,9 @@ module alnair_lsu_tb;
   endtask
 
   function automatic void finish_bench();
+    if (cfg_latency_high > 0)
+      $display("register accesses held cfg_req for %0d to %0d clk_cfg cycles up to the ack", cfg_latency_low,
+               cfg_latency_high);
     $display("cases run %0d, failed %0d, errors %0d", case_count, cases_failed, bench_log::errors);
     if (bench_log::errors == 0)
       $display("BENCH PASS");
@@ -655,6 +717,7 @@ module alnair_lsu_tb;
       offering[slot] = 0;
       ready_before[slot] = 0;
       rsp_taking[slot] = 0;
+      rsp_waiting[slot] = 0;
       slot_req_valid[slot] = 0;
     end
     fabric_offering = 0;
@@ -1155,6 +1218,25 @@ module alnair_lsu_tb;
     drain(queues);
     case_end();
 
+    // A push and a predicated pop of an empty queue meet in one cycle. In
+    // either lane order the pop takes effect in that cycle, with the pushed
+    // line or with rsp_hit clear, so it returns after exactly 7 cycles. The
+    // prime gives each order in each slice.
+    case_begin("same_queue_push_pop_meet");
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      queue = queue_of(slice, 17);
+      queues.delete();
+      queues.push_back(queue);
+      for (int order = 0; order < 2; order++) begin
+        prime_slice(slice, order == 0 ? slice : (slice + 1) % NUM_SLOTS);
+        tr.push(slice, queue);
+        tr.pop((slice + 1) % NUM_SLOTS, queue, OP_POP_PREDICATED, -1, 1);
+        settle();
+        drain(queues);
+      end
+    end
+    case_end();
+
     // Two pops in one cycle
     case_begin("same_queue_two_pops");
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
@@ -1311,38 +1393,42 @@ module alnair_lsu_tb;
     longint mark;
 
     // Slots in step on distinct slices, so no pop meets another
-    case_begin("alternating_slices_latency");
-    for (int line = 0; line < QUEUE_LINES; line++)
-      for (int slice = 0; slice < NUM_SLICES; slice++)
-        tr.push(slice, queue_of(slice, 1));
-    settle();
-    for (int index = 0; index < QUEUE_LINES; index++)
+    if (case_selected("alternating_slices_latency")) begin
+      case_begin("alternating_slices_latency");
+      for (int line = 0; line < QUEUE_LINES; line++)
+        for (int slice = 0; slice < NUM_SLICES; slice++)
+          tr.push(slice, queue_of(slice, 1));
+      settle();
+      for (int index = 0; index < QUEUE_LINES; index++)
+        for (int slot = 0; slot < NUM_SLOTS; slot++)
+          tr.pop(slot, queue_of((slot + index) % NUM_SLICES, 1), OP_POP, 1, 1);
+      settle();
       for (int slot = 0; slot < NUM_SLOTS; slot++)
-        tr.pop(slot, queue_of((slot + index) % NUM_SLICES, 1), OP_POP, 1, 1);
-    settle();
-    for (int slot = 0; slot < NUM_SLOTS; slot++)
-      for (int index = 0; index < 4; index++) begin
-        tr.push(slot, queue_of((slot + 1) % NUM_SLICES, 2));
-        tr.push(slot, queue_of(slot, 2));
-      end
-    settle();
-    for (int slot = 0; slot < NUM_SLOTS; slot++)
-      for (int index = 0; index < 4; index++) begin
-        tr.push(slot, queue_of((slot + 1) % NUM_SLICES, 3));
-        tr.pop(slot, queue_of(slot, 2), OP_POP, 1, 1);
-        tr.push(slot, queue_of(slot, 3));
-        tr.pop(slot, queue_of((slot + 1) % NUM_SLICES, 2), OP_POP, 1, 1);
-      end
-    settle();
-    queues.delete();
-    for (int slice = 0; slice < NUM_SLICES; slice++)
-      queues.push_back(queue_of(slice, 3));
-    drain(queues);
-    case_end();
+        for (int index = 0; index < 4; index++) begin
+          tr.push(slot, queue_of((slot + 1) % NUM_SLICES, 2));
+          tr.push(slot, queue_of(slot, 2));
+        end
+      settle();
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        for (int index = 0; index < 4; index++) begin
+          tr.push(slot, queue_of((slot + 1) % NUM_SLICES, 3));
+          tr.pop(slot, queue_of(slot, 2), OP_POP, 1, 1);
+          tr.push(slot, queue_of(slot, 3));
+          tr.pop(slot, queue_of((slot + 1) % NUM_SLICES, 2), OP_POP, 1, 1);
+        end
+      settle();
+      queues.delete();
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        queues.push_back(queue_of(slice, 3));
+      drain(queues);
+      case_end();
+    end
 
     // W waits in one slice while X, the next op of its slot, meets a crowded
     // crossbar in the same slice or in another one.
     for (int variant = 0; variant < 2; variant++) begin
+      if (!case_selected(variant == 0 ? "r1_reject_and_loss_same_slice" : "r1_reject_and_loss_other_slice"))
+        continue;
       case_begin(variant == 0 ? "r1_reject_and_loss_same_slice" : "r1_reject_and_loss_other_slice");
       for (int round = 0; round < 8; round++) begin
         waiting = round % NUM_SLOTS;
@@ -1372,42 +1458,46 @@ module alnair_lsu_tb;
     end
 
     // Full push as the waiting op
-    case_begin("r1_full_push_and_loss");
-    for (int round = 0; round < 4; round++) begin
-      waiting = round;
-      feeder = (waiting + 2) % NUM_SLOTS;
-      full_queue = queue_of((waiting + 1) % NUM_SLICES, 10);
-      read_queue = queue_of((waiting + 1) % NUM_SLICES, 11);
-      for (int line = 0; line < QUEUE_LINES; line++)
-        tr.push(feeder, full_queue);
-      for (int line = 0; line < 2; line++)
-        tr.push(feeder, read_queue);
-      settle();
-      hammer((waiting + 1) % NUM_SLICES, waiting);
-      wait_cycles(tr.rng.below(6));
-      mark = tr.responses[waiting];
-      tr.push(waiting, full_queue);
-      tr.pop(waiting, read_queue, OP_POP, 1);
-      wait_cycles(40);
-      if (tr.responses[waiting] != mark)
-        fail($sformatf("slot %0d returned a pop queued behind a push to a full queue", waiting));
-      tr.pop(feeder, full_queue, OP_POP, 1);
-      wait_responses(waiting, mark + 1);
-      tr.stop_traffic();
-      settle();
-      tr.pop(feeder, read_queue, OP_POP, 1);
-      settle();
-      queues.delete();
-      queues.push_back(full_queue);
-      drain(queues);
+    if (case_selected("r1_full_push_and_loss")) begin
+      case_begin("r1_full_push_and_loss");
+      for (int round = 0; round < 4; round++) begin
+        waiting = round;
+        feeder = (waiting + 2) % NUM_SLOTS;
+        full_queue = queue_of((waiting + 1) % NUM_SLICES, 10);
+        read_queue = queue_of((waiting + 1) % NUM_SLICES, 11);
+        for (int line = 0; line < QUEUE_LINES; line++)
+          tr.push(feeder, full_queue);
+        for (int line = 0; line < 2; line++)
+          tr.push(feeder, read_queue);
+        settle();
+        hammer((waiting + 1) % NUM_SLICES, waiting);
+        wait_cycles(tr.rng.below(6));
+        mark = tr.responses[waiting];
+        tr.push(waiting, full_queue);
+        tr.pop(waiting, read_queue, OP_POP, 1);
+        wait_cycles(40);
+        if (tr.responses[waiting] != mark)
+          fail($sformatf("slot %0d returned a pop queued behind a push to a full queue", waiting));
+        tr.pop(feeder, full_queue, OP_POP, 1);
+        wait_responses(waiting, mark + 1);
+        tr.stop_traffic();
+        settle();
+        tr.pop(feeder, read_queue, OP_POP, 1);
+        settle();
+        queues.delete();
+        queues.push_back(full_queue);
+        drain(queues);
+      end
+      drain_all();
+      case_end();
     end
-    drain_all();
-    case_end();
 
     // The cancel path: while W waits, the push X behind it must never take
     // effect. Another slot polls X's queue, so its pop also meets X on lane B
     // after a forwarded update.
     for (int variant = 0; variant < 2; variant++) begin
+      if (!case_selected(variant == 0 ? "cancel_push_other_slice" : "cancel_push_same_slice"))
+        continue;
       case_begin(variant == 0 ? "cancel_push_other_slice" : "cancel_push_same_slice");
       for (int round = 0; round < 8; round++) begin
         waiting = round % NUM_SLOTS;
@@ -1431,30 +1521,409 @@ module alnair_lsu_tb;
       case_end();
     end
 
+    if (case_selected("waiting_stream_lanes")) begin
+      case_begin("waiting_stream_lanes");
+      test_waiting();
+      case_end();
+    end
+
     // The cancel path for a pop: X must not take the only line of its queue
     // while W waits, so another slot finds that line.
-    case_begin("cancel_pop_other_slice");
-    for (int round = 0; round < 8; round++) begin
-      waiting = round % NUM_SLOTS;
-      feeder = (waiting + 2) % NUM_SLOTS;
-      waiting_queue = queue_of(waiting, 14);
-      read_queue = queue_of((waiting + 1) % NUM_SLICES, 14);
-      tr.push(feeder, read_queue);
-      settle();
-      mark = tr.responses[waiting];
-      tr.pop(waiting, waiting_queue, OP_POP, 1);
-      tr.pop(waiting, read_queue, OP_POP, 1);
-      wait_cycles(30);
-      tr.pop(feeder, read_queue, OP_POP_PREDICATED, 1);
-      wait_others_idle(waiting);
-      tr.push(feeder, read_queue);
-      tr.push(feeder, waiting_queue);
-      settle();
+    if (case_selected("cancel_pop_other_slice")) begin
+      case_begin("cancel_pop_other_slice");
+      for (int round = 0; round < 8; round++) begin
+        waiting = round % NUM_SLOTS;
+        feeder = (waiting + 2) % NUM_SLOTS;
+        waiting_queue = queue_of(waiting, 14);
+        read_queue = queue_of((waiting + 1) % NUM_SLICES, 14);
+        tr.push(feeder, read_queue);
+        settle();
+        mark = tr.responses[waiting];
+        tr.pop(waiting, waiting_queue, OP_POP, 1);
+        tr.pop(waiting, read_queue, OP_POP, 1);
+        wait_cycles(30);
+        tr.pop(feeder, read_queue, OP_POP_PREDICATED, 1);
+        wait_others_idle(waiting);
+        tr.push(feeder, read_queue);
+        tr.push(feeder, waiting_queue);
+        settle();
+      end
+      case_end();
     end
-    case_end();
+  endtask
+
+  // WAITING STREAMS
+  // Two slots push into two long queues of one slice in every cycle while a
+  // third stream waits on an empty queue there, with younger ops of its own
+  // behind the waiting one. A waiting stream keeps a single op in flight,
+  // and its resolution comes back no sooner than five cycles after issue,
+  // so it takes at most one lane in five and the two slots must keep at
+  // least 1.7 accesses a cycle. Waiter 0 to 3 is a slot, 4 to 7 an engine.
+  localparam real WAITING_MIN_RATE = 1.7;
+  localparam int WAITING_WINDOW = 100;
+
+  task automatic waiting_stream(int slice, int waiter, int release_lines);
+    int busy[2];
+    int wait_queue;
+    int engine;
+    longint start_ops;
+    real rate;
+    engine = waiter - NUM_SLOTS;
+    wait_queue = queue_of(slice, 5);
+    busy[0] = engine >= 0 ? slice : (waiter + 1) % NUM_SLOTS;
+    busy[1] = engine >= 0 ? (slice + 1) % NUM_SLOTS : (waiter + 2) % NUM_SLOTS;
+
+    if (engine >= 0) begin
+      engine_start(engine, 1, wait_queue, 0);
+      wait_cycles(20);
+      cfg_expect(engine_address(engine, 12), status_value(0, 1, 0), "egress engine waiting on an empty queue");
+    end else begin
+      // Younger ops of the waiting slot sit behind its pop.
+      tr.pop(waiter, wait_queue, OP_POP, 1);
+      for (int index = 0; index < 6; index++)
+        tr.pop(waiter, queue_of(slice, 6), OP_POP_PREDICATED, 0);
+      wait_cycles(20);
+    end
+
+    for (int line = 0; line < WAITING_WINDOW + 24; line++)
+      for (int index = 0; index < 2; index++)
+        tr.push(busy[index], queue_of(slice, QUEUES_PER_SLICE - 2 + index));
+    wait_cycles(20);
+    start_ops = tr.accepted_ops[busy[0]] + tr.accepted_ops[busy[1]];
+    wait_cycles(WAITING_WINDOW);
+    rate = real'(tr.accepted_ops[busy[0]] + tr.accepted_ops[busy[1]] - start_ops) / real'(WAITING_WINDOW);
+    $display("waiting %s in slice %0d: slots %0d and %0d kept %0.2f accesses a cycle", engine >= 0 ?
+             $sformatf("engine %0d", engine) : $sformatf("slot %0d", waiter), slice, busy[0], busy[1], rate);
+    if (rate < WAITING_MIN_RATE)
+      fail($sformatf("with %s waiting in slice %0d, slots %0d and %0d kept only %0.2f accesses a cycle",
+                     engine >= 0 ? $sformatf("engine %0d", engine) : $sformatf("slot %0d", waiter), slice, busy[0],
+                     busy[1], rate));
+    while (tr.pending[busy[0]].size() > 0 || tr.pending[busy[1]].size() > 0 || offering[busy[0]] || offering[busy[1]])
+      @(posedge clk_core);
+
+    for (int line = 0; line < release_lines; line++)
+      tr.push(busy[0], wait_queue);
+    if (engine >= 0) begin
+      wait_engine_lines(engine, release_lines);
+      wait_cycles(20);
+      cfg_expect(engine_address(engine, 12), status_value(release_lines, 1, 0), "enabled egress engine with count 0");
+      engine_stop(engine);
+      wait_cycles(20);
+      cfg_expect(engine_address(engine, 12), status_value(release_lines, 0, 0), "egress engine released");
+      tr.sb.engine_consumer[wait_queue] = 0;
+    end
+    settle();
+    for (int index = 0; index < 2; index++)
+      configure_queue(queue_of(slice, QUEUES_PER_SLICE - 2 + index), SLICE_LINES / 2 + index * SLICE_LINES / 4,
+                      SLICE_LINES / 4, 1);
+  endtask
+
+  task automatic test_waiting();
+    int release_lines[NUM_SLICES] = '{3, 4, 8, 2};
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      // Two long queues over the second half of the slice, whose own
+      // queues stay empty here
+      for (int index = 0; index < 2; index++)
+        configure_queue(queue_of(slice, QUEUES_PER_SLICE - 2 + index), SLICE_LINES / 2 + index * SLICE_LINES / 4,
+                        SLICE_LINES / 4, 1);
+      for (int engine = 0; engine < NUM_ENGINES; engine++)
+        waiting_stream(slice, NUM_SLOTS + engine, release_lines[slice]);
+      waiting_stream(slice, (slice + 3) % NUM_SLOTS, 1);
+      for (int index = 0; index < 2; index++)
+        configure_queue(queue_of(slice, QUEUES_PER_SLICE - 2 + index), (QUEUES_PER_SLICE - 2 + index) * QUEUE_LINES,
+                        QUEUE_LINES, 1);
+    end
+  endtask
+
+  // PROTOCOL MODEL CASES
+  // The round robin of a slice starts after the requester it served last, so
+  // a lone predicated pop by slot p makes slot p + 1 first when four slots
+  // meet there. A start at the stream arbiter orders the slots as a start at
+  // slot 0 does, so four primes give every order.
+  task automatic prime_slice(int slice, int slot);
+    tr.pop(slot, queue_of(slice, 28), OP_POP_PREDICATED, 0);
+    settle();
+  endtask
+
+  // Slot 0 pops empty queue 0 at t and pushes X to queue 1 at t + delay, in
+  // the cycle in which slots 1 to 3 push queues 5, 9 and 13, all in slice 1.
+  // X must take effect after the pop, which waits for slot 1's line at
+  // t + 20, so slot 2's line Y at t + 10 comes out of queue 1 first.
+  task automatic loss_after_rejection(int phase, int delay);
+    logic [127:0] line_x;
+    logic [127:0] line_y;
+    prime_slice(1, phase);
+    wait_cycles(phase);
+    tr.pop(0, 0, OP_POP, 1);
+    wait_cycles(delay);
+    line_x = tr.push_line(0, 1);
+    for (int slot = 1; slot < NUM_SLOTS; slot++)
+      tr.push(slot, queue_of(1, slot));
+    wait_cycles(10 - delay);
+    line_y = tr.push_line(2, 1);
+    wait_cycles(10);
+    tr.push(1, 0);
+    wait_responses(0, tr.accepted_pops[0]);
+    tr.pop_line(3, 1, line_y);
+    tr.pop_line(3, 1, line_x);
+    for (int slot = 1; slot < NUM_SLOTS; slot++)
+      tr.pop(slot, queue_of(1, slot), OP_POP, 1);
+    settle();
+  endtask
+
+  // As above with X to queue 4, in the slice of the rejected pop, where only
+  // the slice's own rejection can cancel it.
+  task automatic same_slice_after_rejection(int phase);
+    logic [127:0] line_x;
+    logic [127:0] line_y;
+    prime_slice(0, phase);
+    wait_cycles(phase);
+    tr.pop(0, 0, OP_POP, 1);
+    wait_cycles(1);
+    line_x = tr.push_line(0, 4);
+    wait_cycles(9);
+    line_y = tr.push_line(2, 4);
+    wait_cycles(10);
+    tr.push(1, 0);
+    wait_responses(0, tr.accepted_pops[0]);
+    tr.pop_line(3, 4, line_y);
+    tr.pop_line(3, 4, line_x);
+    settle();
+  endtask
+
+  // Slot 0's push X to queue 0 follows its pop of empty queue 1, and slot 1
+  // pops queue 0 predicated in the same cycle as X. X cannot take effect
+  // before the pop, so slot 1 must find queue 0 empty in whichever lane it
+  // meets X.
+  task automatic lane_b_after_cancel(int phase);
+    logic [127:0] line_x;
+    prime_slice(0, phase);
+    wait_cycles(phase);
+    tr.pop(0, 1, OP_POP, 1);
+    wait_cycles(1);
+    line_x = tr.push_line(0, 0);
+    tr.pop(1, 0, OP_POP_PREDICATED, 0);
+    wait_cycles(19);
+    tr.push(2, 1);
+    wait_responses(0, tr.accepted_pops[0]);
+    tr.pop_line(3, 0, line_x);
+    settle();
+  endtask
+
+  // Stale write buffer line. Queue A has two lines, one in each bank. Slot h
+  // uses one bank in every cycle with a push or a pop of a one-line queue H,
+  // so that bank's write buffer never drains. Slot c starts a cycle earlier
+  // and so comes after slot h in the round robin: its push of A's line in
+  // that bank goes to the buffer, and its pop of the line is served from
+  // there, which leaves a popped line buffered. Slot h then pushes that line
+  // while slot c pops it in the same cycle, and pushes it once more before
+  // slot c pops it again. Both pops must return the new lines. Slot c fills
+  // its other cycles with predicated pops of an empty queue E.
+  task automatic stale_buffer_line(int slice, int bank);
+    int hammer;
+    int cycler;
+    int queue_a;
+    int queue_h;
+    int queue_e;
+    int base_a;
+    int base_h;
+    int queues[$];
+    hammer = slice;
+    cycler = (slice + 1) % NUM_SLOTS;
+    queue_a = queue_of(slice, QUEUES_PER_SLICE - 2);
+    queue_h = queue_of(slice, QUEUES_PER_SLICE - 1);
+    queue_e = queue_of(slice, QUEUES_PER_SLICE - 3);
+    base_a = (QUEUES_PER_SLICE - 2) * QUEUE_LINES + bank;
+    base_h = (QUEUES_PER_SLICE - 1) * QUEUE_LINES + bank;
+    configure_queue(queue_a, base_a, 2, 1);
+    configure_queue(queue_h, base_h, 1, 1);
+    settle();
+
+    // Slot c's program, one op a cycle
+    tr.pop(cycler, queue_e, OP_POP_PREDICATED, 0);
+    tr.pop(cycler, queue_e, OP_POP_PREDICATED, 0);
+    tr.push(cycler, queue_a);
+    tr.pop(cycler, queue_a, OP_POP_PREDICATED, 1);
+    tr.push(cycler, queue_a);
+    tr.pop(cycler, queue_a, OP_POP_PREDICATED, 1);
+    tr.pop(cycler, queue_e, OP_POP_PREDICATED, 0);
+    tr.pop(cycler, queue_a, OP_POP_PREDICATED);
+    tr.push(cycler, queue_a);
+    tr.pop(cycler, queue_e, OP_POP_PREDICATED, 0);
+    tr.pop(cycler, queue_a, OP_POP_PREDICATED);
+    tr.pop(cycler, queue_a, OP_POP_PREDICATED);
+    wait_cycles(1);
+
+    // Slot h's program, a cycle behind
+    for (int step = 0; step < 6; step++)
+      if (step % 2 == 0)
+        tr.push(hammer, queue_h);
+      else
+        tr.pop(hammer, queue_h, OP_POP, 1);
+    tr.push(hammer, queue_a);
+    tr.push(hammer, queue_h);
+    tr.push(hammer, queue_a);
+    for (int step = 0; step < 21; step++)
+      if (step % 2 == 0)
+        tr.pop(hammer, queue_h, OP_POP, 1);
+      else
+        tr.push(hammer, queue_h);
+    settle();
+
+    // Whatever the lanes were, queue A holds what the predicated pops missed.
+    queues.push_back(queue_a);
+    drain(queues);
+    configure_queue(queue_a, (QUEUES_PER_SLICE - 2) * QUEUE_LINES, QUEUE_LINES, 1);
+    configure_queue(queue_h, (QUEUES_PER_SLICE - 1) * QUEUE_LINES, QUEUE_LINES, 1);
+  endtask
+
+  task automatic test_protocol();
+    if (case_selected("protocol_loss_after_rejection")) begin
+      case_begin("protocol_loss_after_rejection");
+      for (int phase = 0; phase < NUM_SLOTS; phase++)
+        loss_after_rejection(phase, 1);
+      case_end();
+    end
+
+    if (case_selected("protocol_rejection_and_loss")) begin
+      case_begin("protocol_rejection_and_loss");
+      for (int delay = 2; delay <= 6; delay++)
+        for (int phase = 0; phase < NUM_SLOTS; phase++)
+          loss_after_rejection(phase, delay);
+      case_end();
+    end
+
+    if (case_selected("protocol_same_slice")) begin
+      case_begin("protocol_same_slice");
+      for (int phase = 0; phase < NUM_SLOTS; phase++)
+        same_slice_after_rejection(phase);
+      case_end();
+    end
+
+    if (case_selected("protocol_lane_b_after_cancel")) begin
+      case_begin("protocol_lane_b_after_cancel");
+      for (int phase = 0; phase < NUM_SLOTS; phase++)
+        lane_b_after_cancel(phase);
+      case_end();
+    end
+
+    if (case_selected("protocol_stale_buffer_line")) begin
+      case_begin("protocol_stale_buffer_line");
+      for (int slice = 0; slice < NUM_SLICES; slice++)
+        for (int bank = 0; bank < 2; bank++)
+          stale_buffer_line(slice, bank);
+      case_end();
+    end
   endtask
 
   // STREAM ENGINES
+  localparam int LONG_COUNT = 127;
+  localparam int SPARE_LINES = 9;
+
+  task automatic engine_long_count();
+    int queues[$];
+    int queue;
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      queue = queue_of((engine + 1) % NUM_SLICES, 20);
+      queues.push_back(queue);
+      configure_queue(queue, 20 * QUEUE_LINES, 10 * QUEUE_LINES, 1);
+    end
+
+    // Egress
+    for (int line = 0; line < LONG_COUNT + SPARE_LINES; line++)
+      for (int engine = 0; engine < NUM_ENGINES; engine++)
+        tr.push(engine, queues[engine]);
+    settle();
+    for (int engine = 0; engine < NUM_ENGINES; engine++)
+      engine_setup(engine, 1, queues[engine], LONG_COUNT);
+    engines_enable(0, NUM_ENGINES - 1);
+    for (int engine = 0; engine < NUM_ENGINES; engine++)
+      wait_engine_lines(engine, LONG_COUNT);
+    wait_cycles(40);
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      if (tr.engine_lines_out[engine] != LONG_COUNT)
+        fail($sformatf("egress engine %0d sent %0d lines for a count of %0d", engine, tr.engine_lines_out[engine],
+                       LONG_COUNT));
+      cfg_expect(engine_address(engine, 12), status_value(LONG_COUNT, 0, 1), "egress engine after a long count");
+      expect_engine_registers(engine, "egress engine after a long count");
+      cfg_expect(queue_address(queues[engine], 8), SPARE_LINES, "QUEUE_COUNT after an egress engine's count");
+    end
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      engine_stop(engine);
+      tr.sb.engine_consumer[queues[engine]] = 0;
+    end
+    drain(queues);
+
+    // Ingress, whose spare lines wait in the region until the next start
+    for (int engine = 0; engine < NUM_ENGINES; engine++)
+      engine_setup(engine, 0, queues[engine], LONG_COUNT);
+    engines_enable(0, NUM_ENGINES - 1);
+    for (int line = 0; line < LONG_COUNT + SPARE_LINES; line++)
+      for (int engine = 0; engine < NUM_ENGINES; engine++)
+        tr.fabric_send(engine);
+    wait_slots_idle();
+    wait_cycles(40);
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      cfg_expect(engine_address(engine, 12), status_value(LONG_COUNT, 0, 1), "ingress engine after a long count");
+      expect_engine_registers(engine, "ingress engine after a long count");
+      cfg_expect(queue_address(queues[engine], 8), LONG_COUNT, "QUEUE_COUNT after an ingress engine's count");
+    end
+    for (int line = 0; line < LONG_COUNT; line++)
+      for (int engine = 0; engine < NUM_ENGINES; engine++)
+        tr.pop((engine + 1) % NUM_SLOTS, queues[engine], OP_POP, 1);
+    settle();
+    for (int engine = 0; engine < NUM_ENGINES; engine++)
+      engine_start(engine, 0, queues[engine], 0);
+    for (int line = 0; line < SPARE_LINES; line++)
+      for (int engine = 0; engine < NUM_ENGINES; engine++)
+        tr.pop((engine + 1) % NUM_SLOTS, queues[engine], OP_POP, 1);
+    settle();
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      engine_stop(engine);
+      cfg_expect(engine_address(engine, 12), status_value(SPARE_LINES, 0, 0), "ingress engine with the spare lines");
+      configure_queue(queues[engine], 20 * QUEUE_LINES, QUEUE_LINES, 1);
+    end
+  endtask
+
+  // The first engine's lines are in its region, and some on their way to the
+  // port, before the other engines start. With fab_out held, every engine
+  // then fills its region, and on release the lines must take turns.
+  task automatic fabric_out_turns(int first);
+    int lines[NUM_ENGINES];
+    int queues[NUM_ENGINES];
+    int engine;
+    tr.fabric_out_hold = 1;
+    for (int step = 0; step < NUM_ENGINES; step++) begin
+      engine = (first + step) % NUM_ENGINES;
+      lines[engine] = step == 0 ? 10 : 1 + 2 * ((step * 3) % 4);
+      queues[engine] = queue_of(engine, 13);
+    end
+    for (int step = 0; step < NUM_ENGINES; step++) begin
+      engine = (first + step) % NUM_ENGINES;
+      for (int line = 0; line < lines[engine]; line++)
+        tr.push(line % NUM_SLOTS, queues[engine]);
+      settle();
+      engine_start(engine, 1, queues[engine], 0);
+      wait_cycles(60);
+    end
+    turn_first = first;
+    turn_last = -1;
+    turn_lead = 0;
+    foreach (lines[index])
+      turn_left[index] = lines[index];
+    turn_check = 1;
+    tr.fabric_out_ready_percent = 70;
+    tr.fabric_out_hold = 0;
+    for (int index = 0; index < NUM_ENGINES; index++)
+      wait_engine_lines(index, lines[index]);
+    turn_check = 0;
+    tr.fabric_out_ready_percent = 100;
+    for (int index = 0; index < NUM_ENGINES; index++) begin
+      engine_stop(index);
+      tr.sb.engine_consumer[queues[index]] = 0;
+    end
+  endtask
+
   task automatic test_engines();
     logic [31:0] value;
     int queue;
@@ -1493,10 +1962,23 @@ module alnair_lsu_tb;
       wait_engine_lines(engine, 12);
       wait_cycles(10);
       cfg_expect(engine_address(engine, 12), status_value(12, 0, 1), "egress engine after its count");
+      expect_engine_registers(engine, "egress engine after its count");
       engine_stop(engine);
       tr.sb.engine_consumer[queue] = 0;
     end
     tr.fabric_out_ready_percent = 100;
+    case_end();
+
+    // A count above 64 with spare lines in every queue: each engine stops
+    // at its count, stays enabled, and leaves the spare lines where they are.
+    case_begin("engine_long_count");
+    engine_long_count();
+    case_end();
+
+    // Egress turns among engines with lines ready
+    case_begin("fabric_out_turns");
+    for (int first = 0; first < NUM_ENGINES; first++)
+      fabric_out_turns(first);
     case_end();
 
     // Writes while enabled
@@ -1750,6 +2232,7 @@ module alnair_lsu_tb;
 
   // REGISTER PORT
   task automatic test_registers();
+    int ticket;
     int tickets[$];
     int queue;
     int low_queue;
@@ -1788,6 +2271,12 @@ module alnair_lsu_tb;
     cfg_write_register(queue_address(6, 4), 32'hffff_ffff);
     cfg_write_register(queue_address(6, 8), 32'hffff_ffff);
     expect_queue_registers(6, "read-only queue registers after writes");
+    // Undefined bits read 0
+    tr.sb.configuring_queue(7);
+    ticket = cfg_submit(1, queue_address(7, 0), config_value(tr.sb.base[7], tr.sb.size[7]) | 32'hfc00_fe00);
+    cfg_wait(ticket);
+    tr.configured(7, tr.sb.base[7], tr.sb.size[7], 1, cfg_ack_cycles[ticket]);
+    expect_queue_registers(7, "QUEUE_CONFIG written with its undefined bits set");
     case_end();
 
     case_begin("register_unmapped");
@@ -2099,6 +2588,8 @@ module alnair_lsu_tb;
       bench_log::trace_queue = -1;
     if (!$value$plusargs("trace_slot=%d", trace_slot))
       trace_slot = -1;
+    if (!$value$plusargs("case=%s", only_case))
+      only_case = "";
     tr = new(seed);
     if (test_name == "workload")
       cycle_limit = 40000;
@@ -2136,10 +2627,13 @@ module alnair_lsu_tb;
       "registers": test_registers();
       "resets": test_resets();
       "queues": test_queues();
+      "protocol": test_protocol();
       default: known = 0;
     endcase
     if (!known)
       fail($sformatf("no test named '%s'", test_name));
+    else if (case_count == 0)
+      fail($sformatf("test %s has no case named '%s'", test_name, only_case));
 
     bench_log::case_name = "final";
     wait_slots_idle();

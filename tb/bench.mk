@@ -5,10 +5,10 @@ BENCH_FILES := tb/lsu_reference.sv tb/alnair_lsu_tb.sv
 BENCH_MODELS := tb/ICGx5_ASAP7_75t_R.v macros/fakeram_256x64.v macros/fakeregfile_128x64.v
 BENCH_RTL = $(RTL_FILES)
 BENCH_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=stalls test=collisions \
-	test=replay test=engines test=registers test=resets test=queues
+	test=replay test=engines test=registers test=resets test=queues test=protocol
 BENCH_PERIOD_NS := 1.25
 BENCH_DIR := build/bench
-BENCH_THREADS := 4
+BENCH_THREADS := 3
 BENCH_PROGRAM := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
 .PHONY: bench bench-sim

@@ -140,6 +140,8 @@ package lsu_reference;
     longint order;
     int expect_hit;                   // -1 either, 0 must miss, 1 must return a line
     bit expect_latency;               // uncontended, so exactly 7 cycles
+    bit expect_line;                  // must return exactly expected_data
+    logic [127:0] expected_data;
     int generation;
     int own_pushes;
     bit overlap;
@@ -440,6 +442,8 @@ package lsu_reference;
     logic [127:0] data;
     int expect_hit;
     bit expect_latency;
+    bit expect_line;
+    logic [127:0] expected_data;
   } slot_op;
 
   typedef struct {
@@ -582,8 +586,16 @@ package lsu_reference;
       item.data = sb.new_line(slot, queue);
       item.expect_hit = -1;
       item.expect_latency = 0;
+      item.expect_line = 0;
+      item.expected_data = '0;
       pending[slot].push_back(item);
       issued_pushes[queue]++;
+    endfunction
+
+    // A push whose line a later pop names
+    function logic [127:0] push_line(int slot, int queue);
+      push(slot, queue);
+      return pending[slot][$].data;
     endfunction
 
     function void pop(int slot, int queue, logic [1:0] op = OP_POP, int expect_hit = -1, bit expect_latency = 0);
@@ -593,8 +605,17 @@ package lsu_reference;
       item.data = '0;
       item.expect_hit = expect_hit;
       item.expect_latency = expect_latency;
+      item.expect_line = 0;
+      item.expected_data = '0;
       pending[slot].push_back(item);
       issued_pops[queue]++;
+    endfunction
+
+    // A pop whose order the ordering rules fix, across producers
+    function void pop_line(int slot, int queue, logic [127:0] data);
+      pop(slot, queue, OP_POP, 1);
+      pending[slot][$].expect_line = 1;
+      pending[slot][$].expected_data = data;
     endfunction
 
     // Ops to missing queue numbers
@@ -605,6 +626,8 @@ package lsu_reference;
       item.data = line_data(slot, 0, 0);
       item.expect_hit = -1;
       item.expect_latency = 0;
+      item.expect_line = 0;
+      item.expected_data = '0;
       pending[slot].push_back(item);
     endfunction
 
@@ -615,6 +638,8 @@ package lsu_reference;
       item.data = '0;
       item.expect_hit = 0;
       item.expect_latency = 0;
+      item.expect_line = 0;
+      item.expected_data = '0;
       pending[slot].push_back(item);
     endfunction
 
@@ -753,6 +778,8 @@ package lsu_reference;
         record.order = order[slot];
         record.expect_hit = item.expect_hit;
         record.expect_latency = item.expect_latency;
+        record.expect_line = item.expect_line;
+        record.expected_data = item.expected_data;
         record.first_seen = -1;
         if (item.queue < NUM_QUEUES)
           sb.pop_accepted(record);
@@ -786,6 +813,9 @@ package lsu_reference;
       if (latency < POP_LATENCY)
         fail($sformatf("slot %0d: pop of queue %0d returned after %0d cycles, sooner than the pipeline allows",
                        slot, record.queue, latency));
+      if (record.expect_line && (hit !== 1'b1 || data !== record.expected_data))
+        fail($sformatf("slot %0d: pop of queue %0d returned %s, expected %s", slot, record.queue,
+                       hit === 1'b1 ? line_text(data) : "no line", line_text(record.expected_data)));
       if (record.queue >= NUM_QUEUES) begin
         if (hit !== 1'b0 || data !== '0)
           fail($sformatf("slot %0d: pop of missing queue %0d returned hit %b data %h", slot, record.queue, hit, data));
