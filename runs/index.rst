@@ -72,6 +72,78 @@ without macros. Each run has a record below the table.
      - n/a
      - n/a
      - 52,865
+   * - placement_2
+     - alnair_lsu
+     - detailed placement, guided
+     - +25.9
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 10,318
+   * - slice_tree_1
+     - lsu_slice
+     - clock tree
+     - -43.3
+     - -22,334
+     - +6.1
+     - n/a
+     - n/a
+     - about 3,000
+   * - slice_tree_2
+     - lsu_slice
+     - routed
+     - -13.4
+     - -444
+     - +6.9
+     - 0
+     - 0
+     - about 3,050
+   * - slice_tree_3
+     - lsu_slice
+     - routed
+     - +15.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - about 3,050
+   * - slice_tree_4
+     - lsu_slice
+     - final and GDS
+     - +10.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 3,067
+   * - slice_signoff_whole_1
+     - lsu_slice
+     - whole sign-off
+     - +7.3
+     - 0
+     - +7.2
+     - 0
+     - 0 (DRC pass)
+     - 3,078
+   * - top_route_1
+     - alnair_lsu
+     - global route
+     - -52.1
+     - -117.8
+     - +5.2
+     - 30,603
+     - n/a
+     - 10,791
+   * - top_route_2
+     - alnair_lsu
+     - global route
+     - -52.9
+     - -267.9
+     - +5.9
+     - 240
+     - n/a
+     - 10,989
 
 Records
 -------
@@ -80,3 +152,12 @@ Records
   switch to inferred clock gates.
 - ``qps_trial.rst``: trial synthesis over QUEUES_PER_SLICE and the decision.
 - ``placement.rst``: placed timing of both levels with the worst paths.
+- ``top_placement.rst``: the top's units guided to where the data flow puts
+  them, and the repair buffers that this saved.
+- ``slice_clock_tree.rst``: the slice's clock tree, the SRAM clock pins and the
+  setup closure of the cancel paths.
+- ``slice_signoff_1.rst``: sign-off's timing and routing checks on the routed
+  slice, port buffers and slew margin.
+- ``slice_signoff_whole_1.rst``: the first whole sign-off run of the slice.
+- ``top_clock_tree.rst`` and ``top_route_1.rst``: the top's clock tree and
+  its global-route overflow.
