@@ -141,6 +141,7 @@ build/lsu_slice/placed/lsu_slice_%.lib: build/lsu_slice/abstract.inputs
 	$(call layout_stage,lsu_slice,abstract,$*)
 
 include flow/backend.mk
+include scripts/checks.mk
 
 .PRECIOUS: build/%/synth.inputs build/%/1_floorplan.inputs build/%/2_pdn.inputs \
 	build/%/3_place.inputs build/%/4_detail.inputs build/lsu_slice/abstract.inputs \

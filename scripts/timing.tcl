@@ -1,0 +1,148 @@
+source scripts/timing_common.tcl
+
+set scope $::env(CHECK_SCOPE)
+set level $::env(CHECK_LEVEL)
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set results $::env(CHECK_RESULTS)
+set session "$scope $level $mode [dict get {slow SS fast FF} $corner]"
+
+# DESIGN
+set sources [level_sources $level]
+need_file [dict get $sources netlist]
+need_file [dict get $sources spef_$corner]
+read_cell_libraries $corner
+if {$scope eq "flat"} {
+    set slice [level_sources lsu_slice]
+    need_file [dict get $slice netlist]
+    need_file [dict get $slice spef_$corner]
+    read_verilog [dict get $slice netlist]
+} elseif {$level eq "alnair_lsu"} {
+    need_file build/lsu_slice/lsu_slice_$corner.lib
+    read_liberty build/lsu_slice/lsu_slice_$corner.lib
+}
+read_verilog [dict get $sources netlist]
+link_design $level
+
+# PARASITICS
+if {$scope eq "flat"} {
+    set slices [lsort [lmap cell [get_cells u_slice*] {get_full_name $cell}]]
+    if {[llength $slices] != 4} {
+        puts "FAIL $session: [llength $slices] slice instances, not 4"
+        exit 1
+    }
+    foreach name $slices {
+        read_spef -path $name [dict get $slice spef_$corner]
+    }
+}
+read_spef [dict get $sources spef_$corner]
+read_mode_constraints $level $mode $corner [dict get $sources spef_$corner]
+
+set channel [open $results.new w]
+record $channel run [dict get $sources run]
+if {$scope eq "flat"} {
+    record $channel slice_run [dict get $slice run]
+}
+record $channel netlist [dict get $sources netlist]
+
+# SLACK
+# Setup at SS and hold at FF, as the grade derates them.
+set side [dict get {slow max fast min} $corner]
+set check [dict get {max setup min hold} $side]
+set worst [worst_path $side]
+if {![llength $worst]} {
+    puts "FAIL $session: no constrained path"
+    exit 1
+}
+set total [total_negative $side]
+record $channel ${check}_slack [dict get $worst slack] ps
+record $channel ${check}_tns $total ps
+record $channel ${check}_path "[dict get $worst from] to [dict get $worst to]"
+record $channel ${check}_estimate [dict get $worst estimate]
+set text [format "%s: %s WNS %.1f ps, TNS %.1f ps, %s to %s" $session $check \
+              [dict get $worst slack] $total [dict get $worst from] [dict get $worst to]]
+if {$scope eq "flat" && [dict get $worst slack] < 0} {
+    fail $text
+} else {
+    pass $text
+}
+
+# CLOCK TREE
+# Skew is the spread of the late arrivals at the flops, and insertion the
+# latest of them, both from the clk_core pin at SS.
+if {$corner eq "slow" && $mode eq "func"} {
+    set arrivals [flop_clock_arrivals clk_core]
+    if {![llength $arrivals]} {
+        puts "FAIL $session: no flop on clk_core"
+        exit 1
+    }
+    lassign [lindex $arrivals 0] earliest earliest_pin
+    lassign [lindex $arrivals end] latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    record $channel clock_skew $skew ps
+    record $channel clock_insertion $latest ps
+    record $channel clock_flops [llength $arrivals]
+    set text [format "%s: clk_core at %d flops, skew %.1f ps (%s to %s), insertion %.1f ps" \
+                  $session [llength $arrivals] $skew $earliest_pin $latest_pin $latest]
+    if {$scope eq "flat" && ($skew > 100 || $latest > 600)} {
+        fail "$text, limits 100 and 600 ps"
+    } else {
+        pass $text
+    }
+}
+
+# LIMITS
+# Worst transitions and fanout, for the grade report.
+if {$corner eq "slow" && $mode eq "func"} {
+    lassign [worst_transitions] data clock
+    lassign [worst_fanout] fanout fanout_pin
+    record $channel data_transition [lindex $data 0] ps
+    record $channel data_transition_pin [lindex $data 1]
+    record $channel clock_transition [lindex $clock 0] ps
+    record $channel clock_transition_pin [lindex $clock 1]
+    record $channel fanout $fanout
+    record $channel fanout_pin $fanout_pin
+    pass [format "%s: worst transition %.1f ps on data (%s), %.1f ps on clocks (%s), worst fanout %d (%s)" \
+              $session [lindex $data 0] [lindex $data 1] [lindex $clock 0] [lindex $clock 1] $fanout $fanout_pin]
+}
+
+# NAMED PATHS
+# The cross-slice cancel, from the resolutions of one slice through the
+# squash pins of the others to their flops (the top wires no slice's
+# resolutions to its own squash pins), and the two stages that cross the
+# strip: slot input register to crossbar lane register (edge 0 to 1), and
+# strip response register to slot output register (edge 6 to 7).
+if {$scope eq "flat" && $corner eq "slow" && $mode eq "func"} {
+    set groups [list \
+        "cross-slice cancel" -through [get_pins -quiet u_slice*/res_*] -through [get_pins -quiet u_slice*/squash_*] \
+        "stage 0 to 1" -from [get_cells -quiet {u_slot*.issue_*}] -to [get_cells -quiet {u_xbar_request.lane_*}] \
+        "stage 6 to 7" -from [get_cells -quiet {u_xbar_response.g_half*.bus_*}] -to [get_cells -quiet {u_slot*.rsp_*}]]
+    set stages {}
+    foreach {name first start second end} $groups {
+        if {![llength $start] || ![llength $end]} {
+            fail "$session: $name, no pins or cells of that name"
+            continue
+        }
+        lappend stages $name [worst_path max $first $start $second $end]
+    }
+    foreach {name path} $stages {
+        set key [string map {" " _ - _} $name]
+        if {![llength $path]} {
+            fail "$session: $name, no path found"
+            continue
+        }
+        record $channel ${key}_slack [dict get $path slack] ps
+        record $channel ${key}_path "[dict get $path from] to [dict get $path to]"
+        set text [format "%s: %s, slack %.1f ps, %s to %s" $session $name [dict get $path slack] \
+                      [dict get $path from] [dict get $path to]]
+        if {[dict get $path slack] < 0} {
+            fail $text
+        } else {
+            pass $text
+        }
+    }
+}
+
+close $channel
+file rename -force $results.new $results
+exit [expr {$failures ? 1 : 0}]
