@@ -26,11 +26,13 @@ mend_bare_clocks BUFx6f_ASAP7_75t_L
 
 # REPAIR
 # Port budgets now count from the tree's mean arrival. Hold keeps 6 ps in
-# hand, which flat timing of the top takes from the slice.
+# hand, which flat timing of the top takes from the slice. Setup keeps 20 ps,
+# because the denser M5 straps cost the cancel paths from the squash pins
+# about 10 ps between placement and routing.
 reread_constraints
 estimate_parasitics -placement
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 6
 repair_design -slew_margin 10
 repair_constant_nets scan_en

@@ -20,7 +20,7 @@ if {![timing_met $clock_ports] || [constant_net_violations scan_en] > 0} {
     global_route -start_incremental
     buffer_bare_ports BUFx2_ASAP7_75t_R $clock_ports
     repair_design -slew_margin 10
-    repair_timing -setup -setup_margin 5
+    repair_timing -setup -setup_margin 10
     repair_timing -hold -hold_margin 6
     repair_design -slew_margin 10
     repair_constant_nets scan_en
