@@ -126,6 +126,33 @@ without macros. Each run has a record below the table.
      - 0
      - 0 (DRC pass)
      - 3,078
+   * - slice_ir_2
+     - lsu_slice
+     - final and GDS
+     - -3.3
+     - -12.5
+     - +7.7 (flow)
+     - 0
+     - 0
+     - 3,124 (flow)
+   * - slice_ir_3
+     - lsu_slice
+     - final and GDS
+     - met
+     - 0
+     - +7.4 (flow)
+     - 0
+     - 0
+     - 3,124 (flow)
+   * - slice_signoff_whole_2
+     - lsu_slice
+     - whole sign-off
+     - +9.7
+     - 0
+     - +7.0
+     - 0
+     - 0 (DRC pass)
+     - 3,087
    * - top_route_1
      - alnair_lsu
      - global route
@@ -159,5 +186,9 @@ Records
 - ``slice_signoff_1.rst``: sign-off's timing and routing checks on the routed
   slice, port buffers and slew margin.
 - ``slice_signoff_whole_1.rst``: the first whole sign-off run of the slice.
+- ``slice_ir_drop.rst``: the slice's IR drop fixed by denser M5 straps, and
+  the setup margin that this cost.
+- ``slice_signoff_whole_2.rst``: the slice's whole sign-off run on the
+  rebuilt grid.
 - ``top_clock_tree.rst`` and ``top_route_1.rst``: the top's clock tree and
   its global-route overflow.
