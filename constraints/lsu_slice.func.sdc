@@ -31,7 +31,7 @@ set_input_delay {*}$core -max 500 [get_ports {req_a_* req_b_*}]
 set_input_delay {*}$core -min 0 [get_ports {req_a_* req_b_*}]
 
 # Cancels from the other slices cross the top in the same cycle.
-set_input_delay {*}$core -max 800 [get_ports squash_*]
+set_input_delay {*}$core -max 750 [get_ports squash_*]
 set_input_delay {*}$core -min 0 [get_ports squash_*]
 set_output_delay {*}$core -max 1000 [get_ports res_*]
 set_output_delay {*}$core -min 0 [get_ports res_*]

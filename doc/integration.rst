@@ -290,7 +290,7 @@ the mean clock arrival.
    * - squash_valid[5:0], squash_stream[17:0], squash_epoch[11:0]
      - in
      - 36
-     - 800 ps
+     - 750 ps
    * - csr_valid, csr_write, csr_queue[LQW-1:0], csr_register[1:0],
        csr_wdata[31:0]
      - in
@@ -316,10 +316,13 @@ little of its share on those paths.
 The cancel path is the one budget that spans both levels. It starts at a
 resolution flop of one slice and ends at the state, bank command, response
 and resolution flops of another, in the same cycle. Its 1.25 ns are split as
-250 ps from the clock to the source slice's res pin, 550 ps across the top to
-the other slices' squash pins, and 450 ps from the squash pin to the flops,
+250 ps from the clock to the source slice's res pin, 500 ps across the top to
+the other slices' squash pins, and 500 ps from the squash pin to the flops,
 setup uncertainty included. These are the res output budget of 1,000 ps and
-the squash input budget of 800 ps in the table. The specification derives
+the squash input budget of 750 ps in the table. The squash share was 450 ps
+at first, and routed slices missed it by up to 4 ps on the paths into the
+bank clock gates, while the top's wires met their share with about 200 ps to
+spare, so 50 ps moved to the slice. The specification derives
 the path's estimate (about 660 ps underated).
 
 The top wires each slice's res_a and res_b reject, stream and epoch to the

@@ -26,7 +26,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["squash_*"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -47,6 +47,30 @@ place_pin -pin_name clk_core -layer M5 -location [list $middle $die_height] -for
 set cancel_pins [lmap port [get_ports {res_* squash_*}] {get_full_name $port}]
 set_io_pin_constraint -pin_names $cancel_pins \
     -region top:[expr {$middle - 12}]-[expr {$middle + 12}]
+
+# The four 128-bit buses are spread bit by bit along the rest of the edge,
+# alternating between M3 and M5. Left to the pin placer, they gathered in 40
+# um of the edge, and the top's wires leaving them overflowed M4 above the
+# slice.
+set data_pins {}
+for {set bit 0} {$bit < 128} {incr bit} {
+    foreach bus {req_a_data req_b_data rsp_a_data rsp_b_data} {
+        lappend data_pins $bus\[$bit\]
+    }
+}
+set half [expr {[llength $data_pins] / 2}]
+foreach {pins west east} [list [lrange $data_pins 0 [expr {$half - 1}]] 1.0 [expr {$middle - 13}] \
+                               [lrange $data_pins $half end] [expr {$middle + 13}] [expr {$die_width - 1.0}]] {
+    set pitch [expr {($east - $west) / [llength $pins]}]
+    set x [expr {$west + $pitch / 2}]
+    set index 0
+    foreach pin $pins {
+        place_pin -pin_name $pin -layer [lindex $pin_layers [expr {$index % 2}]] \
+            -location [list $x $die_height] -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+        incr index
+    }
+}
 place_pins -hor_layers M4 -ver_layers $pin_layers \
     -exclude left:* -exclude right:* -exclude bottom:*
 
