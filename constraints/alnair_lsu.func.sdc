@@ -46,7 +46,7 @@ set_output_delay {*}$cfg -min 0 [get_ports -filter "direction == output" cfg_*]
 # and take clk_core for reference, so that their bound below holds the wire.
 # The last scan chain is the clk_cfg one.
 set cfg_chain [expr {[llength [get_ports scan_in[*]]] - 1}]
-set core_inputs [list rst_core_n rst_cfg_n]
+set core_inputs {}
 set core_outputs {}
 for {set chain 0} {$chain < $cfg_chain} {incr chain} {
     lappend core_inputs scan_in\[$chain\]
@@ -54,6 +54,10 @@ for {set chain 0} {$chain < $cfg_chain} {incr chain} {
 }
 set_input_delay {*}$core -max 625 [get_ports $core_inputs]
 set_input_delay {*}$core -min 0 [get_ports $core_inputs]
+# The resets count from the clock's edge at the pin, not from the tree's
+# mean arrival, because their bound below ignores clock latency.
+set_input_delay -clock clk_core -max 625 [get_ports {rst_core_n rst_cfg_n}]
+set_input_delay -clock clk_core -min 0 [get_ports {rst_core_n rst_cfg_n}]
 set_output_delay {*}$core -max 625 [get_ports $core_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_outputs]
 set_input_delay {*}$cfg -max 5000 [get_ports scan_in\[$cfg_chain\]]
@@ -83,11 +87,35 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}
 # Reset pins: no hold check for an edge that may come at any time.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
+# SCAN PORTS OF THE SLICES
+# The first 16 scan inputs and outputs belong to the slices' chains. A scan
+# input reaches only the scan data pins of flops whose scan enable is
+# scan_en, and a scan output shows the last flop of a chain, which only a
+# tester in shift mode samples. This mode holds scan_en at 0, so no data
+# passes on these paths, and the shift mode times them against its own
+# clock. The slices' views put these pins half a period from the slice clock,
+# which leaves no time for the 400 um between the west pins and slice 3, so
+# this mode gives them a second cycle and keeps the hold check where it was.
+set slice_scan_inputs {}
+set slice_scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend slice_scan_inputs scan_in\[$chain\]
+    lappend slice_scan_outputs scan_out\[$chain\]
+}
+# Slice scan inputs: two cycles for setup, scan_en is 0 in this mode.
+set_multicycle_path 2 -setup -from [get_ports $slice_scan_inputs]
+# Slice scan inputs: hold at the launching edge, as without the exception.
+set_multicycle_path 1 -hold -from [get_ports $slice_scan_inputs]
+# Slice scan outputs: two cycles for setup, only shift mode samples them.
+set_multicycle_path 2 -setup -to [get_ports $slice_scan_outputs]
+# Slice scan outputs: hold at the launching edge, as without the exception.
+set_multicycle_path 1 -hold -to [get_ports $slice_scan_outputs]
+
 # CROSS-SLICE CANCEL
 # A slice's registered rejections reach the other slices' state flops in the
 # same cycle. The slices' own budgets give 210 ps from the clock to the res_*
-# pins and 410 ps from the squash_* pins to the flops; with 100 ps kept for
-# clock skew across the hierarchy, the bound leaves the top wiring 490 ps.
+# pins and 460 ps from the squash_* pins to the flops; with 100 ps kept for
+# clock skew across the hierarchy, the bound leaves the top wiring 440 ps.
 set cancel_sources [get_pins {u_slice*/res_?_valid u_slice*/res_?_reject u_slice*/res_?_stream[*] u_slice*/res_?_epoch[*]}]
 set cancel_sinks [get_pins {u_slice*/squash_*}]
 # Cancel path: 1,250 ps less 40 ps of uncertainty and 100 ps of skew.
