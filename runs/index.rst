@@ -153,6 +153,15 @@ without macros. Each run has a record below the table.
      - 0
      - 0 (DRC pass)
      - 3,087
+   * - slice_signoff_whole_3
+     - lsu_slice
+     - whole sign-off, PASS
+     - +23.6
+     - 0
+     - +6.5
+     - 0
+     - 0 (DRC pass)
+     - 3,060
    * - top_route_1
      - alnair_lsu
      - global route
@@ -190,5 +199,7 @@ Records
   the setup margin that this cost.
 - ``slice_signoff_whole_2.rst``: the slice's whole sign-off run on the
   rebuilt grid.
+- ``slice_signoff_whole_3.rst``: the slice's whole sign-off run with its
+  buses spread along the edge, which passed.
 - ``top_clock_tree.rst`` and ``top_route_1.rst``: the top's clock tree and
   its global-route overflow.
