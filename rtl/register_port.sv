@@ -23,10 +23,12 @@ module register_port (
 );
 
   // CROSSING RESET
-  // The cfg half is reset while either pin is low. The core half takes the
-  // cfg half's reset through a synchronizer, so it is reset only after the
-  // cfg half and released only after it. Neither half can then see a toggle
-  // that the other half's reset changed.
+  // The crossing is reset while either pin is low. The core half takes the
+  // crossing reset through a synchronizer. The request toggle takes it one
+  // clk_cfg cycle later, so the core half is in reset before the toggle can
+  // change. With the toggle cleared on the edge that launched the crossing
+  // reset, a reset synchronizer that resolved a cycle late let the core half
+  // see the cleared toggle as a new request and repeat the last access.
   logic cfg_reset_n;
   logic core_reset_in_cfg_n;
   logic cfg_half_reset_n;
@@ -88,7 +90,6 @@ module register_port (
     if (!cfg_half_reset_n) begin
       cfg_state <= IDLE;
       request_seen <= 1'b0;
-      request_toggle <= 1'b0;
       ack_last <= 1'b0;
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
@@ -118,6 +119,13 @@ module register_port (
           cfg_state <= IDLE;
         end
       endcase
+    end
+
+    // The toggle enters and leaves reset a cycle after the rest of the cfg
+    // half, behind the crossing reset. request_seen is still clear in the
+    // cycle after a release, so no request is lost.
+    if (!crossing_reset_n) begin
+      request_toggle <= 1'b0;
     end
   end
 
