@@ -58,7 +58,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 6,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",

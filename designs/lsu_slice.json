@@ -47,7 +47,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 6,
+    "seconds": 10,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",

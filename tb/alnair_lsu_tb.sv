@@ -220,6 +220,32 @@ module alnair_lsu_tb;
   endfunction
 
   // FABRIC DRIVER AND MONITOR
+  // With source_lines set, the fabric offers lines for engines 0 and 1 in
+  // turn and picks each line when it offers it. Under the interface's rule
+  // it holds back a line for engine k while engine k already has
+  // REGION_LINES lines out that slot pops have not returned. Under the
+  // plan's weaker rule (source_weak) it only keeps the two engines within
+  // one line of each other.
+  int source_lines[2] = '{0, 0};
+  int source_sent[2] = '{0, 0};
+  int source_turn = 0;
+  bit source_weak = 0;
+
+  function automatic void fabric_source();
+    int engine;
+    for (int step = 0; step < 2; step++) begin
+      engine = (source_turn + step) % 2;
+      if (source_sent[engine] < source_lines[engine] &&
+          (source_weak ? source_sent[engine] <= source_sent[1 - engine]
+                       : source_sent[engine] - tr.engine_lines_taken[engine] < REGION_LINES)) begin
+        tr.fabric_send(engine);
+        source_sent[engine]++;
+        source_turn = 1 - engine;
+        return;
+      end
+    end
+  endfunction
+
   function automatic void drive_fabric_in();
     if (fabric_offering && fabric_ready_before) begin
       tr.fabric_accepted(fabric_current);
@@ -230,6 +256,8 @@ module alnair_lsu_tb;
     fabric_ready_before = fab_in_tready === 1'b1;
     if (fabric_ready_before || !fabric_offering)
       fabric_tready_low_since = bench_log::now;
+    if (!fabric_offering && tr.fabric_pending.size() == 0)
+      fabric_source();
     if (!fabric_offering && tr.fabric_pending.size() > 0 && !tr.rng.chance(tr.fabric_gap_percent)) begin
       fabric_current = tr.fabric_pending.pop_front();
       fabric_offering = 1;
@@ -386,6 +414,7 @@ module alnair_lsu_tb;
   bit cfg_busy = 0;
   bit cfg_ack_before = 0;
   bit cfg_checking = 0;
+  bit cfg_bus_hold = 0;                 // the idle host keeps the last access on cfg_write, cfg_addr and cfg_wdata
 
   always @(negedge clk_cfg) begin
     if (cfg_checking) begin
@@ -465,9 +494,11 @@ module alnair_lsu_tb;
         cfg_ack_cycles[cfg_completed] = ack_cycle;
       end
       cfg_req = 0;
-      cfg_write = tr == null ? 1'b0 : tr.rng.chance(50);
-      cfg_addr = tr == null ? '0 : 16'(tr.rng.next());
-      cfg_wdata = tr == null ? '0 : tr.rng.next();
+      if (!cfg_bus_hold) begin
+        cfg_write = tr == null ? 1'b0 : tr.rng.chance(50);
+        cfg_addr = tr == null ? '0 : 16'(tr.rng.next());
+        cfg_wdata = tr == null ? '0 : tr.rng.next();
+      end
     end
   end
 
@@ -699,6 +730,11 @@ module alnair_lsu_tb;
   endtask
 
   function automatic void finish_bench();
+    // A run that stops inside an out-of-spec round would otherwise pass.
+    if (bench_log::observing) begin
+      bench_log::observing = 0;
+      fail("the run stopped in a round of out-of-spec pulses");
+    end
     if (cfg_latency_high > 0)
       $display("register accesses held cfg_req for %0d to %0d clk_cfg cycles up to the ack", cfg_latency_low,
                cfg_latency_high);
@@ -774,6 +810,55 @@ module alnair_lsu_tb;
     #2.0;
     rst_cfg_n = 1;
     cfg_port_blocked = 0;
+  endtask
+
+  // A pin held low for a width in ns, falling at an offset in ns after a
+  // rising edge of clk_cfg. For rst_core_n the bench stops its core ports
+  // just after the last clk_core edge before the fall.
+  task automatic pin_pulse(bit core, real offset, real width);
+    realtime fall;
+    @(posedge clk_cfg);
+    fall = $realtime + offset;
+    if (core) begin
+      while ($realtime + period_ns < fall)
+        @(posedge clk_core);
+      #((fall - $realtime) / 2.0);
+      bench_active = 0;
+      clear_ports();
+      tr.core_state_reset();
+      core_reset_from = bench_log::now + 3;
+      core_reset_until = bench_log::now + int'(width / period_ns);
+      core_ready_by = 0;
+      core_reset_watch = 1;
+    end
+    #(fall - $realtime);
+    if (core)
+      rst_core_n = 0;
+    else
+      rst_cfg_n = 0;
+    cfg_restarts++;
+    fork
+      begin
+        repeat (3) @(posedge clk_cfg);
+        if (!rst_core_n || !rst_cfg_n)
+          cfg_port_blocked = 1;
+      end
+    join_none
+    #(width);
+    rst_core_n = 1;
+    rst_cfg_n = 1;
+    if (core) begin
+      core_reset_until = bench_log::now + 1;
+      core_ready_by = bench_log::now + 3;
+      tr.last_progress = bench_log::now;
+      bench_active = 1;
+    end
+    fork
+      begin
+        wait_cycles(3);
+        cfg_port_blocked = 0;
+      end
+    join_none
   endtask
 
   // WORKLOAD
@@ -1550,6 +1635,221 @@ module alnair_lsu_tb;
       end
       case_end();
     end
+
+    if (case_selected("progress_four_slots")) begin
+      case_begin("progress_four_slots");
+      progress_pops(4, 0, "four slots");
+      case_end();
+    end
+
+    if (case_selected("progress_three_slots")) begin
+      case_begin("progress_three_slots");
+      progress_pops(3, 0, "three slots");
+      case_end();
+    end
+
+    if (case_selected("progress_same_bank")) begin
+      case_begin("progress_same_bank");
+      progress_pops(4, 1, "four slots on one bank");
+      case_end();
+    end
+
+    if (case_selected("progress_one_bank")) begin
+      case_begin("progress_one_bank");
+      progress_one_bank("four slots on lines of one bank");
+      case_end();
+    end
+
+    if (case_selected("progress_mix")) begin
+      case_begin("progress_mix");
+      progress_mix("pushes, pops and an engine");
+      case_end();
+    end
+  endtask
+
+  // ROUND ROBIN PROGRESS
+  // Slots work on queues of slice 0 with rsp_ready high and no stalls of
+  // their own, so only the crossbar and the bank ports hold them back. A
+  // slot that offers in every cycle waits at most two cycles for a lane,
+  // because each loss moves it up two places among the five requesters. A
+  // pop that is not rejected therefore follows the slot's last response
+  // within 3 cycles. A rejected op is offered again six cycles after its
+  // last offer, so every rejection costs up to 8 cycles. The window allows
+  // about seven rejections of one slot in a row, which the specification's
+  // lane A in turn should never let happen.
+  localparam int PROGRESS_WINDOW = 64;
+  localparam int PROGRESS_CYCLES = 2000;
+
+  longint progress_done[NUM_SLOTS];
+  longint progress_ops[NUM_SLOTS];
+  longint progress_gap[NUM_SLOTS];
+  longint progress_cycles;
+
+  task automatic progress_clear();
+    progress_cycles = 0;
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      progress_done[slot] = 0;
+      progress_ops[slot] = 0;
+      progress_gap[slot] = 0;
+    end
+  endtask
+
+  // Measure until cycles pass or a slot runs out of ops. A gap runs from a
+  // response to the next one, and the first response of a slot must come
+  // within the window too.
+  task automatic progress_watch(int slots, longint cycles, string what);
+    longint last[NUM_SLOTS];
+    longint seen[NUM_SLOTS];
+    longint ops[NUM_SLOTS];
+    bit started[NUM_SLOTS];
+    bit reported[NUM_SLOTS];
+    bit busy;
+    for (int slot = 0; slot < slots; slot++) begin
+      last[slot] = bench_log::now;
+      seen[slot] = tr.responses[slot];
+      ops[slot] = tr.accepted_ops[slot];
+      started[slot] = 0;
+      reported[slot] = 0;
+    end
+    busy = 1;
+    while (busy && progress_cycles < cycles) begin
+      @(posedge clk_core);
+      progress_cycles++;
+      for (int slot = 0; slot < slots; slot++) begin
+        if (tr.responses[slot] != seen[slot]) begin
+          if (started[slot] && bench_log::now - last[slot] > progress_gap[slot])
+            progress_gap[slot] = bench_log::now - last[slot];
+          progress_done[slot] += tr.responses[slot] - seen[slot];
+          seen[slot] = tr.responses[slot];
+          last[slot] = bench_log::now;
+          started[slot] = 1;
+        end
+        if (bench_log::now - last[slot] > PROGRESS_WINDOW && !reported[slot]) begin
+          fail($sformatf("%s: slot %0d returned no pop for %0d cycles", what, slot, PROGRESS_WINDOW));
+          reported[slot] = 1;
+        end
+        if (tr.pending[slot].size() == 0)
+          busy = 0;
+      end
+    end
+    for (int slot = 0; slot < slots; slot++)
+      progress_ops[slot] += tr.accepted_ops[slot] - ops[slot];
+  endtask
+
+  function automatic void progress_report(int slots, string what);
+    string text;
+    text = "";
+    for (int slot = 0; slot < slots; slot++)
+      text = {text, $sformatf("\n  slot %0d: %0d pops and %0d ops, %0.3f and %0.3f a cycle, longest gap %0d cycles",
+                              slot, progress_done[slot], progress_ops[slot],
+                              real'(progress_done[slot]) / real'(progress_cycles),
+                              real'(progress_ops[slot]) / real'(progress_cycles), progress_gap[slot])};
+    $display("progress %s over %0d cycles:%s", what, progress_cycles, text);
+  endfunction
+
+  // Pops only. With same_bank clear, slots 1 and 3 start on the other bank,
+  // so the pairs that round robin forms while all four slots offer (0 with 1,
+  // 2 with 3) read different banks. With same_bank set every queue starts in
+  // bank 0, so those pairs meet on one bank and lane B is rejected.
+  task automatic progress_pops(int slots, bit same_bank, string what);
+    int queues[NUM_SLOTS];
+    int size;
+    size = SLICE_LINES / NUM_SLOTS - 1;
+    for (int slot = 0; slot < slots; slot++) begin
+      queues[slot] = queue_of(0, slot);
+      configure_queue(queues[slot], slot * SLICE_LINES / NUM_SLOTS + (same_bank ? 0 : slot % 2), size, 1);
+    end
+    progress_clear();
+    while (progress_cycles < PROGRESS_CYCLES) begin
+      for (int line = 0; line < size; line++)
+        for (int slot = 0; slot < slots; slot++)
+          tr.push(slot, queues[slot]);
+      settle();
+      for (int line = 0; line < size; line++)
+        for (int slot = 0; slot < slots; slot++)
+          tr.pop(slot, queues[slot], OP_POP, 1);
+      progress_watch(slots, PROGRESS_CYCLES, what);
+      settle();
+    end
+    progress_report(slots, what);
+    for (int slot = 0; slot < slots; slot++)
+      configure_queue(queues[slot], slot * QUEUE_LINES, QUEUE_LINES, 1);
+  endtask
+
+  // Each slot runs a loop of period ops on its own queue: pushes on even
+  // steps and pops on odd ones, and a push to the engine queue as the last
+  // step when engine_queue is set. Pushes and pops of a slot alternate, so
+  // its own queue never runs empty or full.
+  task automatic progress_loops(int queues[NUM_SLOTS], int engine_queue, int period, string what);
+    int step[NUM_SLOTS];
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      step[slot] = 0;
+    progress_clear();
+    fork
+      begin
+        while (progress_cycles < PROGRESS_CYCLES) begin
+          for (int slot = 0; slot < NUM_SLOTS; slot++)
+            while (tr.pending[slot].size() < 4) begin
+              if (engine_queue >= 0 && step[slot] == period - 1)
+                tr.push(slot, engine_queue);
+              else if (step[slot] % 2 == 0)
+                tr.push(slot, queues[slot]);
+              else
+                tr.pop(slot, queues[slot], OP_POP, 1);
+              step[slot] = (step[slot] + 1) % period;
+            end
+          @(negedge clk_core);
+        end
+      end
+      progress_watch(NUM_SLOTS, PROGRESS_CYCLES, what);
+    join
+    progress_report(NUM_SLOTS, what);
+    wait_slots_idle();
+  endtask
+
+  // Every slot pushes and pops a queue of one line, and all four lines are
+  // in bank 0, so any two ops in one cycle meet on that bank.
+  task automatic progress_one_bank(string what);
+    int queues[NUM_SLOTS];
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      queues[slot] = queue_of(0, slot);
+      configure_queue(queues[slot], 2 * slot, 1, 1);
+    end
+    progress_loops(queues, -1, 2, what);
+    settle();
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      configure_queue(queues[slot], slot * QUEUE_LINES, QUEUE_LINES, 1);
+  endtask
+
+  // Every slot pushes and pops its own queue of slice 0 and sends every
+  // seventh op to queue E, which egress engine 1 empties onto fab_out.
+  task automatic progress_mix(string what);
+    int queues[NUM_SLOTS];
+    int engine_queue;
+    longint lines_before;
+    int size;
+    size = (SLICE_LINES - 2 * REGION_LINES) / NUM_SLOTS;
+    engine_queue = queue_of(0, NUM_SLOTS);
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      queues[slot] = queue_of(0, slot);
+      configure_queue(queues[slot], slot * size, size, 1);
+    end
+    configure_queue(engine_queue, NUM_SLOTS * size, 2 * REGION_LINES, 1);
+    for (int line = 0; line < 8; line++)
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        tr.push(slot, queues[slot]);
+    settle();
+    engine_start(1, 1, engine_queue, 0);
+    lines_before = tr.engine_lines_out[1];
+    progress_loops(queues, engine_queue, 7, what);
+    $display("progress %s: engine 1 sent %0d lines, %0.3f a cycle", what, tr.engine_lines_out[1] - lines_before,
+             real'(tr.engine_lines_out[1] - lines_before) / real'(progress_cycles));
+    wait_engine_lines(1, tr.sb.held(engine_queue) + tr.engine_lines_out[1]);
+    engine_stop(1);
+    tr.sb.engine_consumer[engine_queue] = 0;
+    drain_all();
+    for (int slot = 0; slot <= NUM_SLOTS; slot++)
+      configure_queue(queue_of(0, slot), slot * QUEUE_LINES, QUEUE_LINES, 1);
   endtask
 
   // WAITING STREAMS
@@ -1777,6 +2077,128 @@ module alnair_lsu_tb;
     configure_queue(queue_h, (QUEUES_PER_SLICE - 1) * QUEUE_LINES, QUEUE_LINES, 1);
   endtask
 
+  // Slot 0 pops empty queue 0 (M) and then queue N, back to back in one
+  // epoch. Slots 1 to 3, and engine 0 through the stream arbiter, crowd the
+  // slice of queue N, so N loses the crossbar and is offered again while M
+  // is rejected. Slot 1 pushes X to queue 0 at cycle delay, counted from M's
+  // offer, so X lands before, with, between or after M and N. M must get X.
+  // In variant 0 N pops queue 0 and must get the next line, X2. In variants
+  // 1 and 2 N pops a queue of slice 0 or of slice 1 that holds Y1, and slot 1
+  // pops that queue predicated before it pushes X. Stream order puts that
+  // pop before X, X before M and M before N, so the pop must get Y1 and N
+  // gets Y2.
+  typedef struct {
+    int crowd_slot;                     // the slots from this one to slot 3 crowd the slice
+    int crowd_from;                     // their first cycle, -99 for none
+    int crowd_cycles;
+    int phase;                          // round-robin prime of N's slice, -1 for none
+    int engine_at;                      // cycle of engine 0's fab_in line, -99 for none
+  } crowd_shape;
+
+  // meet_phase primes slice 0 where X and M are offered in one cycle, so
+  // that either of them can take lane A.
+  task automatic overtake_round(int variant, crowd_shape shape, int delay, int meet_phase);
+    int queue_n;
+    int slice_n;
+    int idle_queue;
+    int phase;
+    logic [127:0] line_x;
+    logic [127:0] line_next;
+    logic [127:0] line_y1;
+    longint mark;
+    queue_n = variant == 0 ? 0 : (variant == 1 ? queue_of(0, 1) : queue_of(1, 0));
+    slice_n = queue_n % NUM_SLICES;
+    idle_queue = queue_of(slice_n, 27);
+
+    // Slot 1's pop of Y1 only shows N early when it comes after N would
+    // have taken effect. At a short delay it would take a lane beside M or
+    // N and move X, so it goes out before the round.
+    if (variant != 0) begin
+      line_y1 = tr.push_line(3, queue_n);
+      if (delay < 4) begin
+        settle();
+        tr.pop_line(1, queue_n, line_y1, OP_POP_PREDICATED);
+        settle();
+      end
+    end
+
+    // In slice 1, N meets the crowd in its first cycle only when the round
+    // robin starts after slot 0 there.
+    phase = shape.phase;
+    if (variant == 2) begin
+      if (meet_phase >= 0)
+        prime_slice(0, meet_phase);
+      prime_slice(1, phase >= 0 ? phase : 0);
+    end else if (meet_phase >= 0 || phase >= 0) begin
+      prime_slice(0, meet_phase >= 0 ? meet_phase : phase);
+    end else begin
+      settle();
+    end
+    $display("ROUND variant %0d crowd %0d from %0d+%0d phase %0d meet %0d engine %0d delay %0d at cycle %0d", variant,
+             shape.crowd_slot, shape.crowd_from, shape.crowd_cycles, phase, meet_phase, shape.engine_at, delay,
+             bench_log::now);
+
+    line_x = tr.sb.new_line(1, 0);
+    line_next = variant == 0 ? tr.sb.new_line(1, 0) : tr.sb.new_line(2, queue_n);
+    mark = tr.responses[0];
+    for (int cycle = -2; cycle <= 8; cycle++) begin
+      if (cycle == 0) begin
+        tr.pop_line(0, 0, line_x);
+        tr.pop_line(0, queue_n, line_next);
+      end
+      if (cycle >= shape.crowd_from && cycle < shape.crowd_from + shape.crowd_cycles)
+        for (int slot = shape.crowd_slot; slot < NUM_SLOTS; slot++)
+          tr.pop(slot, idle_queue, OP_POP_PREDICATED, 0);
+      if (cycle == shape.engine_at)
+        tr.fabric_send(0);
+      if (variant != 0 && delay >= 4 && cycle == delay - 1)
+        tr.pop_line(1, queue_n, line_y1, OP_POP_PREDICATED);
+      if (cycle == delay)
+        tr.push_data(1, 0, line_x);
+      wait_cycles(1);
+    end
+
+    wait_cycles(12);
+    tr.push_data(variant == 0 ? 1 : 2, queue_n, line_next);
+    wait_responses(0, mark + 2, 400);
+    settle();
+  endtask
+
+  task automatic overtake_after_loss(int variant);
+    crowd_shape shapes[$];
+    int engine_queue;
+    int queues[$];
+    engine_queue = queue_of(variant == 2 ? 1 : 0, 26);
+    engine_start(0, 0, engine_queue, 0);
+
+    // Crowds that hold N back for none, one or two cycles. A fab_in line
+    // reaches the crossbar as an op of the stream arbiter three cycles after
+    // a slot op offered in the same cycle. N loses twice when slots 1 and 2
+    // win in its first cycle and slot 3 and the arbiter in its second.
+    shapes.push_back('{2, -99, 0, -1, -99});
+    shapes.push_back('{2, 1, 1, -1, -99});
+    shapes.push_back('{2, 1, 2, -1, -99});
+    for (int phase = 0; phase < NUM_SLOTS; phase++)
+      shapes.push_back('{2, 0, 2, phase, -99});
+    for (int engine_at = -2; engine_at <= 0; engine_at++)
+      shapes.push_back('{2, 1, 1, -1, engine_at});
+    shapes.push_back('{1, 1, 1, -1, -99});
+    shapes.push_back('{1, 1, 1, -1, -1});
+
+    queues.push_back(engine_queue);
+    foreach (shapes[index])
+      for (int delay = -1; delay <= 6; delay++)
+        for (int meet_phase = -1; meet_phase < NUM_SLOTS; meet_phase++) begin
+          if ((meet_phase >= 0) != (delay == 0 && shapes[index].phase < 0))
+            continue;
+          overtake_round(variant, shapes[index], delay, meet_phase);
+          if (tr.sb.held(engine_queue) >= QUEUE_LINES - 4)
+            drain(queues);
+        end
+    drain(queues);
+    engine_stop(0);
+  endtask
+
   task automatic test_protocol();
     if (case_selected("protocol_loss_after_rejection")) begin
       case_begin("protocol_loss_after_rejection");
@@ -1812,6 +2234,24 @@ module alnair_lsu_tb;
       for (int slice = 0; slice < NUM_SLICES; slice++)
         for (int bank = 0; bank < 2; bank++)
           stale_buffer_line(slice, bank);
+      case_end();
+    end
+
+    if (case_selected("protocol_loss_overtake_same_queue")) begin
+      case_begin("protocol_loss_overtake_same_queue");
+      overtake_after_loss(0);
+      case_end();
+    end
+
+    if (case_selected("protocol_loss_overtake_same_slice")) begin
+      case_begin("protocol_loss_overtake_same_slice");
+      overtake_after_loss(1);
+      case_end();
+    end
+
+    if (case_selected("protocol_loss_overtake_other_slice")) begin
+      case_begin("protocol_loss_overtake_other_slice");
+      overtake_after_loss(2);
       case_end();
     end
   endtask
@@ -2157,6 +2597,103 @@ module alnair_lsu_tb;
       engine_stop(next);
       case_end();
     end
+
+    case_begin("fabric_rule_alternating");
+    fabric_rule_run(0);
+    case_end();
+
+    case_begin("fabric_rule_full_region");
+    fabric_rule_run(1);
+    case_end();
+
+    case_begin("fabric_weaker_rule_stalls");
+    fabric_weak_rule_stall();
+    case_end();
+  endtask
+
+  // FABRIC RULE
+  // Engines 0 and 1 push into queues 0 and 1, and slot 0 pops 64 lines of
+  // queue 1 before it pops queue 0. With prefill set, slot 2 first fills
+  // queue 0 with its own lines, so engine 0's lines wait in its region and
+  // the rule lets it fill exactly.
+  localparam int SOURCE_LINES = 64;
+
+  task automatic source_start(bit weaker);
+    for (int engine = 0; engine < 2; engine++)
+      engine_start(engine, 0, engine, 0);
+    source_weak = weaker;
+    source_turn = 0;
+    for (int engine = 0; engine < 2; engine++) begin
+      source_sent[engine] = 0;
+      tr.engine_lines_taken[engine] = 0;
+      source_lines[engine] = SOURCE_LINES;
+    end
+  endtask
+
+  task automatic source_stop();
+    for (int engine = 0; engine < 2; engine++) begin
+      source_lines[engine] = 0;
+      engine_stop(engine);
+    end
+    source_weak = 0;
+  endtask
+
+  task automatic fabric_rule_run(bit prefill);
+    int queues[$];
+    int prefill_lines;
+    prefill_lines = prefill ? QUEUE_LINES : 0;
+    for (int line = 0; line < prefill_lines; line++)
+      tr.push(2, 0);
+    settle();
+    source_start(0);
+    for (int line = 0; line < SOURCE_LINES; line++)
+      tr.pop(0, 1, OP_POP, 1);
+    for (int line = 0; line < prefill_lines + SOURCE_LINES; line++)
+      tr.pop(0, 0, OP_POP, 1);
+
+    // Until slot 0 has taken queue 1's lines, engine 0 stays at the limit.
+    for (int waited = 0; waited < 3000 && tr.engine_lines_taken[1] < SOURCE_LINES; waited++)
+      @(posedge clk_core);
+    if (tr.fabric_in_accepted[0] != REGION_LINES || tr.engine_lines_taken[1] != SOURCE_LINES)
+      fail($sformatf("fab_in took %0d lines for engine 0 while slot 0 took %0d lines of queue 1, expected %0d and %0d",
+                     tr.fabric_in_accepted[0], tr.engine_lines_taken[1], REGION_LINES, SOURCE_LINES));
+    wait_slots_idle(3000);
+    if (source_sent[0] != SOURCE_LINES || source_sent[1] != SOURCE_LINES)
+      fail($sformatf("the fabric sent %0d and %0d of %0d lines", source_sent[0], source_sent[1], SOURCE_LINES));
+    source_stop();
+    queues.push_back(0);
+    queues.push_back(1);
+    drain(queues);
+  endtask
+
+  // Under the weaker rule engine 0 gets ahead by the lines that queue 0, its
+  // region and the skid register hold (16 + 32 + 1), the port stalls, and
+  // slot 0 waits for line 49 of engine 1. The case expects that stall and
+  // then lets slot 2 take queue 0's lines.
+  task automatic fabric_weak_rule_stall();
+    int queues[$];
+    longint stalled;
+    longint mark;
+    source_start(1);
+    mark = tr.responses[0];
+    for (int line = 0; line < SOURCE_LINES; line++)
+      tr.pop(0, 1, OP_POP, 1);
+    wait_cycles(400);
+    stalled = bench_log::now - fabric_tready_low_since;
+    $display("weaker fabric rule: fab_in_tready low for %0d cycles, %0d lines in for engine 0 and %0d for engine 1, %0d of %0d pops of queue 1 back",
+             stalled, tr.fabric_in_accepted[0], tr.fabric_in_accepted[1], tr.responses[0] - mark, SOURCE_LINES);
+    if (stalled < 200 || tr.fabric_in_accepted[0] != QUEUE_LINES + REGION_LINES + 1 ||
+        tr.fabric_in_accepted[1] != QUEUE_LINES + REGION_LINES)
+      fail("the fabric port did not stall as the weaker rule predicts");
+    else
+      $display("port stalled, as expected under the weaker rule");
+    for (int line = 0; line < SOURCE_LINES; line++)
+      tr.pop(2, 0, OP_POP, 1);
+    wait_slots_idle(3000);
+    source_stop();
+    queues.push_back(0);
+    queues.push_back(1);
+    drain(queues);
   endtask
 
   // EVERY QUEUE
@@ -2453,6 +2990,137 @@ module alnair_lsu_tb;
     tr.traffic_on = 1;
   endtask
 
+  // SHORT PULSES AND THE REGISTER CROSSING
+  // Each round starts from a known crossing: rst_cfg_n alone for five
+  // clk_cfg cycles leaves both toggles at 0. An odd number of accesses then
+  // leaves them at 1, and the last access is the one that a crossing reset
+  // one half at a time would repeat: the write that enables egress engine 1
+  // or, with config_last, a QUEUE_CONFIG write of a queue in traffic. The
+  // idle host keeps that access on the bus. The pin then pulses in traffic.
+  // With at_once a read goes out in the first clk_cfg cycle after the pin
+  // rises, and its own values are then what a half that restarts alone
+  // would run, so the rounds without at_once leave the bus alone for 20
+  // cycles first. After a core reset the engine must stay disabled, and
+  // lines pushed to queue 0, where a repeated enable would send that
+  // engine, must stay there.
+  localparam real PULSE_OFFSETS[6] = '{0.1, 2.1, 4.3, 6.6, 8.6, 9.7};
+
+  task automatic pulse_round(bit core, real offset, real width, bit config_last, bit at_once);
+    int traffic_queue;
+    int engine_queue;
+    int config_queue;
+    int queues[$];
+    int first_ticket;
+    int accesses;
+    longint rise_cycle;
+    logic [31:0] expected;
+    string what;
+    if (core)
+      what = $sformatf("rst_core_n low %0.1f ns from %0.1f ns after a clk_cfg edge", width, offset);
+    else
+      what = $sformatf("rst_cfg_n low %0.1f ns from %0.1f ns after a clk_cfg edge", width, offset);
+    if (config_last)
+      what = {what, ", QUEUE_CONFIG last"};
+    if (at_once)
+      what = {what, ", read at once"};
+    else
+      what = {what, ", host idle"};
+    traffic_queue = queue_of(2, 20);
+    engine_queue = queue_of(1, 22);
+    config_queue = queue_of(3, 21);
+
+    // Known crossing, then an odd number of accesses
+    cfg_bus_hold = 1;
+    cfg_reset_pulse(5);
+    accesses = cfg_completed;
+    engine_start(0, 0, queue_of(0, 11), 0);
+    background_traffic();
+    configure_queue(config_queue, 100, 7, 1);
+    engine_write(2, 8, 32'(1000 + int'(offset * 10.0)));
+    engine_setup(1, 1, engine_queue, 0);
+    if (config_last) begin
+      engine_write(1, 0, 32'h3);
+      tr.sb.engine_consumer[engine_queue] = 1;
+    end
+    if ((cfg_completed - accesses) % 2 == 1)
+      cfg_expect(DROPPED_PUSHES, '0, "DROPPED_PUSHES before the pulse");
+    if (config_last) begin
+      configure_queue(traffic_queue, tr.sb.base[traffic_queue], tr.sb.size[traffic_queue], 1);
+      for (int line = 0; line < 6; line++)
+        tr.push(3, traffic_queue);
+    end else begin
+      engine_write(1, 0, 32'h3);
+      tr.sb.engine_consumer[engine_queue] = 1;
+    end
+    if ((cfg_completed - accesses) % 2 != 1)
+      fail($sformatf("%s: %0d accesses since the crossing reset, the toggle is not at 1", what,
+                     cfg_completed - accesses));
+    wait_cycles(60 + tr.rng.below(20));
+
+    pin_pulse(core, offset, width);
+    rise_cycle = cfg_cycle;
+    if (!at_once)
+      repeat (20) @(posedge clk_cfg);
+    expected = core ? config_value(tr.sb.base[config_queue], tr.sb.size[config_queue]) : 32'(tr.engine_count[2]);
+    first_ticket = cfg_submit(0, core ? queue_address(config_queue, 0) : engine_address(2, 8), '0);
+    if (core) begin
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        tr.push(slot, 0);
+      tr.fabric_send(3, queue_of(3, 29));
+    end
+    cfg_wait(first_ticket);
+    if (at_once)
+      $display("%s: the first read ended %0d clk_cfg cycles after the pin rose", what, cfg_cycle - rise_cycle);
+    if (cfg_results[first_ticket] !== expected)
+      fail($sformatf("%s: first read after the reset returned %h, expected %h", what, cfg_results[first_ticket],
+                     expected));
+
+    // Nothing repeated, nothing started
+    cfg_expect(engine_address(1, 0), control_value(1), {what, ": ENGINE_CTRL 1"});
+    expect_engine_registers(2, {what, ": engine 2"});
+    if (core) begin
+      cfg_expect(engine_address(1, 12), '0, {what, ": ENGINE_STATUS 1"});
+      expect_queue_registers(config_queue, {what, ": queue after the reset"});
+      wait_cycles(60);
+      queues.push_back(0);
+      queues.push_back(queue_of(3, 29));
+      engine_start(3, 0, queue_of(3, 29), 0);
+      drain(queues);
+      engine_stop(3);
+    end else begin
+      tr.stop_traffic();
+      settle();
+      engine_write(1, 0, 32'h2);
+      tr.sb.engine_consumer[engine_queue] = 0;
+      drain_all();
+      engine_stop(0);
+    end
+    configure_queue(config_queue, (config_queue / NUM_SLICES) * QUEUE_LINES, QUEUE_LINES, 1);
+    cfg_bus_hold = 0;
+  endtask
+
+  // The same round with the pin low for less than the minimum. Findings are
+  // printed as OBSERVED lines, and a reset of both pins of legal width then
+  // starts the next round from a known state.
+  task automatic short_pulse_round(real offset, real width, bit at_once);
+    int findings;
+    string host;
+    if (at_once)
+      host = "read at once";
+    else
+      host = "host idle";
+    findings = bench_log::observations;
+    bench_log::observing = 1;
+    pulse_round(1, offset, width, 0, at_once);
+    tr.stop_traffic();
+    core_reset_pulse(40);
+    cfg_reset_pulse(5);
+    settle();
+    bench_log::observing = 0;
+    $display("rst_core_n low %0.1f ns from %0.1f ns after a clk_cfg edge, %s: %0d findings", width, offset,
+             host, bench_log::observations - findings);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     int queues[$];
@@ -2575,6 +3243,31 @@ module alnair_lsu_tb;
     end
     settle();
     case_end();
+
+    // Minimum width, three clk_cfg cycles
+    case_begin("core_reset_minimum_width");
+    foreach (PULSE_OFFSETS[index])
+      for (int at_once = 0; at_once < 2; at_once++)
+        pulse_round(1, PULSE_OFFSETS[index], 30.0, 0, at_once);
+    case_end();
+
+    case_begin("cfg_reset_minimum_width");
+    foreach (PULSE_OFFSETS[index])
+      for (int at_once = 0; at_once < 2; at_once++)
+        pulse_round(0, PULSE_OFFSETS[index], 30.0, !at_once, at_once);
+    case_end();
+
+    // Below the minimum width, 5 ns between two clk_cfg edges and 12 ns
+    // across one or two. What happens is printed, not judged.
+    case_begin("core_reset_short_pulses");
+    for (int index = 0; index < 3; index++)
+      for (int at_once = 0; at_once < 2; at_once++)
+        short_pulse_round(PULSE_OFFSETS[index], 5.0, at_once);
+    foreach (PULSE_OFFSETS[index])
+      if (index % 2 == 0 || index == 5)
+        for (int at_once = 0; at_once < 2; at_once++)
+          short_pulse_round(PULSE_OFFSETS[index], 12.0, at_once);
+    case_end();
   endtask
 
   // MAIN
@@ -2593,6 +3286,8 @@ module alnair_lsu_tb;
     tr = new(seed);
     if (test_name == "workload")
       cycle_limit = 40000;
+    else if (test_name == "resets")
+      cycle_limit = 100000;
     else
       cycle_limit = 60000;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);

@@ -3,7 +3,10 @@
 BENCH_TOP := alnair_lsu_tb
 BENCH_FILES := tb/lsu_reference.sv tb/alnair_lsu_tb.sv
 BENCH_MODELS := tb/ICGx5_ASAP7_75t_R.v macros/fakeram_256x64.v macros/fakeregfile_128x64.v
-BENCH_RTL = $(RTL_FILES)
+# A faulty copy of the RTL (tests/cases/rtl_fault.tcl) stands in with BENCH_RTL_DIR=DIR.
+BENCH_RTL_DIR :=
+BENCH_RTL = $(if $(BENCH_RTL_DIR),$(BENCH_RTL_DIR)/lsu_pkg.sv \
+	$(sort $(filter-out $(BENCH_RTL_DIR)/lsu_pkg.sv,$(wildcard $(BENCH_RTL_DIR)/*.sv))),$(RTL_FILES))
 BENCH_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=stalls test=collisions \
 	test=replay test=engines test=registers test=resets test=queues test=protocol
 BENCH_PERIOD_NS := 1.25

@@ -11,6 +11,8 @@ package lsu_reference;
     static int case_errors = 0;
     static string first_error = "";
     static int trace_queue = -1;      // +trace_queue=N prints every port event of queue N
+    static bit observing = 0;         // findings on out-of-spec inputs are printed, not failed
+    static int observations = 0;
 
     static function void trace(int queue, string text);
       if (queue == trace_queue)
@@ -19,6 +21,11 @@ package lsu_reference;
 
     static function void fail(string text);
       string line;
+      if (observing) begin
+        observations++;
+        $display("OBSERVED cycle %0d case %s: %s", now, case_name, text);
+        return;
+      end
       line = $sformatf("ERROR cycle %0d case %s: %s", now, case_name, text);
       if (errors == 0)
         first_error = line;
@@ -489,6 +496,7 @@ package lsu_reference;
     int engine_run_queue[NUM_ENGINES];
     int engine_count[NUM_ENGINES];
     int engine_lines_out[NUM_ENGINES];
+    int engine_lines_taken[NUM_ENGINES];    // ingress lines that slot pops returned
 
     int issued_pushes[NUM_QUEUES];
     int issued_pops[NUM_QUEUES];
@@ -566,6 +574,7 @@ package lsu_reference;
         engine_run_queue[engine] = 0;
         engine_count[engine] = 0;
         engine_lines_out[engine] = 0;
+        engine_lines_taken[engine] = 0;
         fabric_in_accepted[engine] = 0;
       end
     endfunction
@@ -580,22 +589,28 @@ package lsu_reference;
 
     // OPS
     function void push(int slot, int queue);
-      slot_op item;
-      item.op = OP_PUSH;
-      item.queue = queue;
-      item.data = sb.new_line(slot, queue);
-      item.expect_hit = -1;
-      item.expect_latency = 0;
-      item.expect_line = 0;
-      item.expected_data = '0;
-      pending[slot].push_back(item);
-      issued_pushes[queue]++;
+      push_data(slot, queue, sb.new_line(slot, queue));
     endfunction
 
     // A push whose line a later pop names
     function logic [127:0] push_line(int slot, int queue);
       push(slot, queue);
       return pending[slot][$].data;
+    endfunction
+
+    // A push of a line made earlier with sb.new_line, so that a pop issued
+    // before the push can already name it
+    function void push_data(int slot, int queue, logic [127:0] data);
+      slot_op item;
+      item.op = OP_PUSH;
+      item.queue = queue;
+      item.data = data;
+      item.expect_hit = -1;
+      item.expect_latency = 0;
+      item.expect_line = 0;
+      item.expected_data = '0;
+      pending[slot].push_back(item);
+      issued_pushes[queue]++;
     endfunction
 
     function void pop(int slot, int queue, logic [1:0] op = OP_POP, int expect_hit = -1, bit expect_latency = 0);
@@ -612,8 +627,8 @@ package lsu_reference;
     endfunction
 
     // A pop whose order the ordering rules fix, across producers
-    function void pop_line(int slot, int queue, logic [127:0] data);
-      pop(slot, queue, OP_POP, 1);
+    function void pop_line(int slot, int queue, logic [127:0] data, logic [1:0] op = OP_POP);
+      pop(slot, queue, op, 1);
       pending[slot][$].expect_line = 1;
       pending[slot][$].expected_data = data;
     endfunction
@@ -798,6 +813,9 @@ package lsu_reference;
     function void response_taken(int slot, logic hit, logic [127:0] data);
       pop_record record;
       int latency;
+      int producer;
+      int line_queue;
+      int sequence_number;
       if (outstanding[slot].size() == 0)
         return;
       record = outstanding[slot].pop_front();
@@ -827,6 +845,8 @@ package lsu_reference;
         response_hits[slot]++;
         if (record.queue < NUM_QUEUES)
           done_hits[record.queue]++;
+        if (line_fields(data, producer, line_queue, sequence_number) && producer >= FIRST_ENGINE_STREAM)
+          engine_lines_taken[producer - FIRST_ENGINE_STREAM]++;
       end
       last_response_edge[slot] = bench_log::now + 1;
       last_progress = bench_log::now;
