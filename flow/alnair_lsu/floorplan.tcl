@@ -67,8 +67,42 @@ foreach regfile $regfiles {
 if {[lindex $y_positions end] < $core_margin} {
     error "the register files do not fit in one column"
 }
+# The pins stand every 144 nm, three M4 tracks, so each file sits where its
+# pins fall on M4 tracks. Off the tracks, every pin wanted a jog, and the
+# router left over a thousand spacing faults along the column.
+set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_y [expr {[lindex [$grid getGridY] 0] / $units}]
+set track_pitch [expr {([lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]) / $units}]
+set pin_box [[[ord::get_db] findMaster fakeregfile_128x64] findMTerm {rdata_out[0]}]
+set pin_y [expr {([[$pin_box getBBox] yMin] + [[$pin_box getBBox] yMax]) / 2.0 / $units}]
 foreach regfile $regfiles y $y_positions {
+    set off [expr {fmod($y + $pin_y - $track_y, $track_pitch)}]
+    if {$off > 1e-6 && $track_pitch - $off > 1e-6} {
+        set y [expr {$y - $off}]
+    }
     place_macro -macro_name $regfile -location [list $x $y] -orientation R0
+}
+
+# Each register file has about 200 pins on its west edge, one every three M4
+# tracks. Cells placed right against them left the router no way out, so a
+# channel in front of the column stays free of cells. It starts west of the
+# halo and of the end caps that the rows get at the halo.
+set column_south [expr {round([lindex $y_positions end] * $units)}]
+set column_north [expr {round(($core_margin + $core_height) * $units)}]
+set column_west [expr {round(($x - $macro_halo - 0.54) * $units)}]
+odb::dbBlockage_create $block [expr {$column_west - round($pin_channel * $units)}] $column_south \
+    $column_west $column_north
+
+# The mouths of the channels between the slices, where the pins of two
+# slices and the wires through the channel meet, get a soft blockage, so
+# that global placement leaves them to the wires.
+for {set slice 0} {$slice < 3} {incr slice} {
+    set west [[[$block findInst u_slice$slice] getBBox] xMax]
+    set east [[[$block findInst u_slice[expr {$slice + 1}]] getBBox] xMin]
+    set top [[[$block findInst u_slice$slice] getBBox] yMax]
+    set reach [expr {round($mouth_band * $units)}]
+    set mouth [odb::dbBlockage_create $block [expr {$west - $reach}] $top [expr {$east + $reach}] [expr {$top + $reach}]]
+    $mouth setSoft
 }
 
 # NORTH PINS

@@ -15,13 +15,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5/M6 straps as in the slice, then M7 up to the M8/M9 mesh that
 # carries the supply pins. The slices block M1 to M6, so only M7 and above
-# cross them.
+# cross them. The M5 pairs stand 10.8 um apart: each pair's via stacks down
+# to the rails take M4 tracks, and at 5.4 um the gcells that held a pair were
+# the ones that overflowed, one track each. The M7 pairs stand clear of the
+# slices' clock pins: a pair over slice 0's pin left its clock drop no way
+# down, and global routing overflowed in the gcell row along the slice's
+# edge.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.01
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

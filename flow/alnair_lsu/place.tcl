@@ -288,7 +288,10 @@ place_pins -hor_layers $west_layers -ver_layers $north_layer \
     -exclude top:* -exclude right:* -exclude bottom:*
 
 # SECOND PLACEMENT
-global_placement -incremental -timing_driven -density 0.6 -keep_resize_below_overflow 0
+# The second placement also swells cells where global routes crowd: on the
+# 75.6 um and 86.4 um strips alike, the response crossbar's wires and their
+# buffers overflowed M4 and M6 in columns over slice 1 and slice 2.
+global_placement -incremental -timing_driven -routability_driven -density 0.6 -keep_resize_below_overflow 0
 
 # The guides end here.
 foreach group [$block getGroups] {

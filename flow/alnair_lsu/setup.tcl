@@ -7,7 +7,7 @@ set level_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib build/lsu_slice/l
 set aspect 3.5                      ;# width over height
 set core_margin 1.08
 set slice_channel 10.8              ;# at most 12 um between slices
-set strip_height 75.6               ;# crossbar and response buses above the slices
+set strip_height 97.2               ;# crossbar and response buses above the slices
 set west_width 43.2                 ;# register port
 set macro_halo 1.08
 
@@ -26,9 +26,11 @@ set west_layers {M4 M6}
 # the lane selection the band under them, and the first response stage and
 # the round robin the band along the slices.
 set slot_band 27.0                  ;# slot ports, under the north pins
-set lane_band 16.2                  ;# lane selection and registers
-set response_band 32.4              ;# first response stage and round robin
+set lane_band 18.9                  ;# lane selection and registers
+set response_band 51.3              ;# first response stage and round robin
 set response_width 86.4             ;# first response stage, across a slice gap
+set pin_channel 5.4                 ;# kept free of cells in front of the register files' pins
+set mouth_band 5.4                  ;# soft blockage over the mouths of the slice channels
 set arbitration_width 32.4          ;# round robin of the request crossbar
 
 # ROUTING
