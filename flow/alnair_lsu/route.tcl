@@ -11,26 +11,69 @@ set_routing_layers -signal $signal_layers -clock $grade_clock_layers
 set upper_clock_nets [concat {*}[lmap port $clock_ports {upper_clock_nets $port}]]
 run_hook clock_layers
 
+# CLOCK DROPS
+# The gcell row along a slice's north edge has almost no horizontal room, so
+# the buffer that drives a slice's clock pin sits with its output straight
+# above the pin, and the drop reaches the pin without a step in that row.
+set block [ord::get_db_block]
+set site [[lindex [$block getRows] 0] getSpacing]
+set core_west [[$block getCoreArea] xMin]
+foreach slice [$block getInsts] {
+    if {![[$slice getMaster] isBlock] || [$slice findITerm clk_core] eq "NULL"} continue
+    set pin [$slice findITerm clk_core]
+    set driver [[net_driver [$pin getNet]] getInst]
+    lassign [iterm_center $pin] pin_x
+    lassign [iterm_center [$driver findITerm Y]] output_x
+    lassign [$driver getLocation] x y
+    set x [expr {$core_west + round(double($x + $pin_x - $output_x - $core_west) / $site) * $site}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus FIRM
+    lappend drops $driver
+}
+detailed_placement
+foreach driver $drops {
+    $driver setPlacementStatus PLACED
+}
+check_placement -verbose
+
 # GLOBAL ROUTE
 # A route that overflows stops here, with the congestion report beside the
 # database. The log holds the usage of each layer.
 set_global_routing_layer_adjustment M2-M7 0.25
+# The horizontal layers keep 85% of their tracks in place of 75%. The strip's
+# M4 and M6 are under a third used on average, and the overflow that was left
+# lay in a few gcells along the slices' edges, each one track over.
+foreach layer {M2 M4 M6} {
+    set_global_routing_layer_adjustment $layer 0.15
+}
 file delete $build_dir/5_2_route.congestion.rpt
-global_route -verbose -congestion_report_file $build_dir/5_2_route.congestion.rpt
+# The router's rounds against overflow go on to 100 in place of ending early:
+# the last few tracks of overflow lie in single gcells and go in later rounds.
+global_route -verbose -congestion_iterations 100 -congestion_report_file $build_dir/5_2_route.congestion.rpt
 stop_on_overflow $build_dir/5_2_route.congestion.rpt
 estimate_parasitics -global_routing
 report_backend $build_dir/5_2_route.global
 
 # REPAIR ON GLOBAL ROUTES
+# Slew and hold only. Setup repair here sized cells all over the strip and
+# took the route from no overflow to 387 overflowing edges, while the tree
+# had left setup within 3 ps; setup is repaired on extracted wires in the
+# ECO stage.
 global_route -start_incremental
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 0
 repair_design -slew_margin 10
 repair_constant_nets scan_en
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/5_2_route.congestion.rpt
+
+# The incremental update routes only the nets that repair touched, around
+# the rest. Where that leaves overflow, every net is routed afresh.
+if {[file exists $build_dir/5_2_route.congestion.rpt]} {
+    file delete $build_dir/5_2_route.congestion.rpt
+    global_route -verbose -congestion_iterations 100 -congestion_report_file $build_dir/5_2_route.congestion.rpt
+}
 stop_on_overflow $build_dir/5_2_route.congestion.rpt
 estimate_parasitics -global_routing
 report_backend $build_dir/5_2_route.repaired

@@ -1,0 +1,103 @@
+Global route of the top, second series
+======================================
+
+Runs top_route_3 to top_route_17 took the top from floorplan to global
+route after top_route_2 (run record top_route_1), each with the whole flow
+and a stop on any overflow. Global routing used M2 to M7. The table gives
+the change that each run tried and the overflow that its first global route
+left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow (gcell edges)
+     - Tightest area
+   * - top_route_3
+     - Strip 86.4 um in place of 75.6 um (die 635.0 x 181.4 um)
+     - 348
+     - (222.3, 119.7), 110%
+   * - top_route_4
+     - Second global placement routability-driven
+     - 136
+     - (220.0, 96.9), 105%
+   * - top_route_5
+     - Response select 151 um wide and 5.4 um clear of the slices' edge,
+       routability aim 0.9
+     - 377, not taken
+     - (380.8, 102.6), 105%
+   * - top_route_6
+     - Cells kept 5.4 um off the register files' pins, soft blockages over
+       the channel mouths; horizontal layers keep 80% of their tracks
+     - 265 (231 with 80% on M4 alone)
+     - (220.0, 98.0), 106%
+   * - top_route_7
+     - Slice data buses spread along the slice's edge (slice rebuilt)
+     - 5
+     - (407.0, 141.4), 105%
+   * - top_route_8
+     - As top_route_7, horizontal layers at 80%
+     - 1, the clock drop to slice 0
+     - (293.0, 131.1), 110%
+   * - top_route_9
+     - Drop buffers above the slice clock pins
+     - 3, the same drop among them
+     - (407.0, 140.2), 113%
+   * - top_route_10
+     - M7 straps moved clear of the slice clock pins; register port fix
+       in the RTL
+     - 30
+     - (368.2, 96.9), 111%
+   * - top_route_11
+     - Response band 51.3 um (of 86.4); in parallel a strip of 97.2 um
+     - 108; 59
+     - (181.3, 98.0), 110%
+   * - top_route_12
+     - Horizontal layers at 85%
+     - 10; 5
+     - (180.1, 98.0), 113%
+   * - top_route_14
+     - M5 straps every 10.8 um in place of 5.4 um; register files on M4
+       tracks
+     - 11
+     - (266.8, 152.8), 114%
+   * - top_route_15
+     - Bands back to 27, 18.9 and 40.5 um; in parallel a strip of 97.2 um
+       with a response band of 51.3 um
+     - 4; 0
+     - (348.8, 98.0), 115%
+   * - top_route_16
+     - 100 rounds against overflow, strip of 86.4 um
+     - 4
+     - 
+   * - top_route_17
+     - Strip of 97.2 um, no setup repair on global routes
+     - 0
+     - 
+
+Causes
+------
+
+Three causes stood behind the overflow, found from the congestion reports.
+
+- The slices' pin placer had put all 512 data pins of a slice in 40 um of
+  its 110 um edge, so the top's wires from them turned along M4 in the first
+  gcell rows above the slice. Spreading them took the overflow from 136 to 5
+  edges (top_route_7).
+- The top's M5 strap pairs had via stacks down to the M2 rails at every row,
+  and nearly every gcell that still overflowed, by one track, held such a
+  pair. One slice clock pin lay under an M7 strap pair, which left its drop
+  no way down (top_route_8 to top_route_10).
+- Setup repair on global routes sized cells all over the strip: in
+  top_route_15 with the 97.2 um strip it took a route with no overflow to
+  387 overflowing edges after the incremental update.
+
+A few gcells along the slices' edges stayed one track over at 86.4 um, with
+every setting above. The strip is now 97.2 um, with the response band at
+51.3 um, and setup is repaired in the ECO stage on extracted wires.
+
+The first detailed routing of such a route (top_route_4, with the overflow
+check taken out as a trial) left 1,792 violations after three rounds, 1,300
+of them at the register files' pins, whose 144 nm pitch lay off the M4
+tracks. The register files now sit on the tracks.
