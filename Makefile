@@ -35,9 +35,9 @@ test: function ci
 
 function:
 	signoff lock
-	signoff run signoff/alnair_lsu.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/alnair_lsu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out build/signoff/ci/alnair_lsu.function
-	signoff run signoff/lsu_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	signoff run signoff/lsu_slice.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 		--out build/signoff/ci/lsu_slice.function
 
 ci:

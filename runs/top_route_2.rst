@@ -70,11 +70,15 @@ left.
    * - top_route_16
      - 100 rounds against overflow, strip of 86.4 um
      - 4
-     - 
+     - (267.9, 131.1), 116%
    * - top_route_17
      - Strip of 97.2 um, no setup repair on global routes
-     - 0
-     - 
+     - 0, and 3 after slew and hold repair
+     - (348.8, 98.0), 115%
+   * - top_route_18
+     - As top_route_17, with every net routed afresh after repair
+     - 0, and 3 after repair and the fresh route
+     - (348.8, 98.0), 115%
 
 Causes
 ------
@@ -95,7 +99,17 @@ Three causes stood behind the overflow, found from the congestion reports.
 
 A few gcells along the slices' edges stayed one track over at 86.4 um, with
 every setting above. The strip is now 97.2 um, with the response band at
-51.3 um, and setup is repaired in the ECO stage on extracted wires.
+51.3 um, and setup is repaired in the ECO stage on extracted wires. The first
+global route then has no overflow, but the slew and hold repair on global
+routes adds about 8,300 buffers (most on long wires over the slices, which
+repair buffers for sharper edges) and 2,850 hold buffers, and three gcell
+edges end one track over (379.1, 95.8), (368.2, 96.9) and (152.2, 151.6).
+The flow stops there, so the top has no detailed route yet.
+
+Not run: detailed routing from a route without overflow, the ECO, the
+top's GDS and its sign-off run. A trial detailed route of top_route_18's
+state with the stop taken out was started for information; its result is
+not part of the flow.
 
 The first detailed routing of such a route (top_route_4, with the overflow
 check taken out as a trial) left 1,792 violations after three rounds, 1,300

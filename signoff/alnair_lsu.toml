@@ -47,3 +47,8 @@ to_ns = "mix_window_end_ns"
 module = "top_registers"
 text = ["else if (dropped_sum[32])"]
 reason = "DROPPED_PUSHES counts pushes to missing queue numbers, and at 32 queues per slice every queue number exists, so the count never reaches saturation"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "fab_in_tlast"]
+reason = "register addresses are word addresses, so the two low address bits are ignored, and fab_in_tlast is accepted and ignored (interface specification, Register port and Fabric port)"
