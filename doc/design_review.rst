@@ -4,8 +4,11 @@ Alnair-LSU design review
 The plan was reviewed before design work against the requirements. Each
 finding below is a fault shown by a concrete failing case, and the
 specification carries every fix. Row P1 comes from the protocol models,
-which showed that the first fix of R1 still failed in one case. Test names
-are runs of the top-level testbench (+test=NAME).
+which showed that the first fix of R1 still failed in one case. Rows S1 to S5
+come from a second review of the plan, made after the RTL existed; each was
+run on the design, and the row says where the design already differed from
+the plan. Test names are runs of the top-level testbench (+test=NAME), and
+case names are the bench's.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +176,76 @@ are runs of the top-level testbench (+test=NAME).
      - Every slice cancels on all slices' registered rejections, its own
        lanes included.
      - Cycle model, whose counterexample is a case of +test=protocol.
+   * - S1
+     - Slot 0 issues pops M and N to empty queue 0 in one epoch. N loses the
+       crossbar and, under the plan's rule, is replayed at once in the next
+       epoch, while M is rejected later and ends only the old epoch. N then
+       takes line X, which M should have had.
+     - critical
+     - Already handled by P1: a crossbar loss keeps the epoch, so the
+       rejection of M drops N wherever it is. No change.
+     - +test=protocol, cases protocol_loss_overtake_same_queue, _same_slice
+       and _other_slice, sweeping N's losses, the round-robin phase and the
+       time of X over every reachable order. A copy of the RTL in which a
+       loss ends the epoch fails all three.
+   * - S2
+     - Four slots pop non-empty queues of one slice without stalls. The round
+       robin and the replay of losers two cycles later lock in step, so that
+       only dead ops of ended epochs win lanes and no op completes.
+     - high
+     - Already handled: a loss keeps the epoch, so a re-offered op is live,
+       and only rejections make dead ops. No change.
+     - +test=replay, five progress cases over 2,000 cycles (four and three
+       slots popping one slice, pops in one bank, one-line queues in one
+       bank, and a mix of pushes, pops and an engine). Every slot completes
+       an op in every 64 cycles. Four slots popping got 0.482 pops a cycle
+       each, and the one-bank case with 506 lane B rejections at least
+       0.158. A round robin that does not advance fails all five.
+   * - S3
+     - Engines 0 and 1 fill queues of 16 lines while the fabric alternates
+       their lines, which meets the plan's rule of no engine more than one
+       line ahead. The program empties queue 1 before it reads queue 0, and
+       after 48 lines for each engine the shared tready stays low for good.
+     - high
+     - Already handled in spirit: the interface rule counts unread lines.
+       Its wording held only while a program waited and counted lines that
+       the consumer took, which is exact only where the engine is the
+       queue's only producer. The interface specification now states it for
+       every engine at all times, in lines not yet pushed.
+     - +test=engines, cases fabric_rule_alternating and
+       fabric_rule_full_region, and fabric_weaker_rule_stalls, which shows
+       the stall of the plan's rule (302 cycles of tready low, 48 of 64 pops
+       back). An ingress region of 31 lines fails the full-region case.
+   * - S4
+     - A short pulse on rst_core_n resets only the core half of the
+       register crossing, which then sees the held request toggle as new
+       and repeats the last write, so an engine starts that nobody enabled.
+     - high
+     - The case as given was already handled by R4: the crossing is reset as
+       a unit, and a pulse that no clk_cfg edge sees resets neither half. The
+       tests found no repeat. Working through the synchronizers showed a
+       narrower hazard: the toggle and the crossing reset changed on the same
+       clk_cfg edge, so a reset synchronizer that resolved a cycle late could
+       still repeat the last access. Fixed: the toggle is cleared a clk_cfg
+       cycle after the crossing reset leaves.
+     - +test=resets, each pin alone at the minimum width of three clk_cfg
+       cycles at six phases, with the toggle at 1, idle and with an access in
+       the first cycle after reset, and the out-of-spec 5 ns and 12 ns pulses
+       (no repeat, no spurious cfg_ack). Copies of the RTL with either half
+       reset alone fail at every phase. A copy with the reset a clk_core
+       cycle late repeated the last write before the fix.
+   * - S5
+     - With the plan's budget method, the stage from the requester register
+       to the crossbar lane register leaves about 245 ps beside the 710 ps
+       wire to the far slice, for arbitration, selection, buffering of the
+       selects and setup, and no spare pipeline stage exists.
+     - high
+     - Not changed so far. In the layout the lane selection and its
+       registers sit over their own slice, and the round robin with the
+       grants sits in the middle of the strip (run record top_placement).
+       After the clock tree, on placement parasitics at SS with the grade,
+       the lane registers meet with 68.0 ps and the grant loop back to the
+       requesters with 30.7 ps (run top_route_15). Open until the routed top
+       confirms it.
+     - Flat timing of the routed top, which reports this stage by name
+       (own check flat-timing); not yet run, since the top is not routed.

@@ -189,10 +189,16 @@ lines). An ingress engine that is enabled pushes the lines of its region, in
 arrival order, into its queue. A line whose region is full stays in the skid
 register with fab_in_tready low, and holds back every line behind it, for all
 engines, because AXI4-Stream has one ready. The fabric must therefore keep
-this rule: while a program waits on an ingress queue of engine j, the fabric
-sends no line for another engine k that would be more than 32 lines (one
-region) ahead of what engine k's queue consumer has taken. Lines for an
-engine that is not enabled fill its region and then stall the port.
+this rule at all times, for every engine k: it sends a line for engine k only
+while fewer than 32 of its earlier lines for engine k are still waiting in the
+region, that is, not yet pushed into engine k's queue. Where engine k is the
+only producer of its queue, the rule holds when the lines sent for engine k
+exceed the lines popped from that queue by at most 32, counted in unread
+lines and not as the lead of one engine over another. Alternating lines for
+two engines does not keep it: with queues of 16 lines and a program that
+empties one queue before it reads the other, the port stalls after 48 lines
+for each engine. Lines for an engine that is not enabled fill its region and
+then stall the port.
 
 An egress engine pops lines from its queue and sends them on fab_out with
 TDEST equal to its number, in the order in which it popped them. Lines of

@@ -349,6 +349,17 @@ stays low until the core half is out of reset. A reset of one domain alone
 therefore drops a pending access cleanly, and the host's held request starts
 again once both halves are out of reset.
 
+The request toggle is cleared one clk_cfg cycle after the crossing reset is
+launched towards the core half, and the rest of the cfg half is held until
+the toggle is out of reset. The core half is therefore in reset before the
+toggle can change. Had both changed on the same clk_cfg edge, their two
+synchronizers would have passed them on the same clk_core edge, and one that
+resolved a cycle late would have let the core half take the cleared toggle
+for a new request and repeat the last access (design review, S4). A reset pin
+that is low at one clk_cfg edge resets the whole crossing, and one that no
+clk_cfg edge sees resets the core domain alone, leaving the crossing as it
+was.
+
 The csr bus is registered at the slice input at edge n, with csr_valid a
 one-cycle pulse to the slice that owns the queue. A write takes effect at edge
 n + 1, so the loop in cycle n to n + 1 rejects ops to that queue. csr_rdata is
@@ -475,8 +486,20 @@ clock spine on M6 and the supply vias. The strip then needs 1,550 / (0.6 x
 whole response select near each requester (about 1,930 wires) would fill 88%
 of the tracks.
 
+The first layout had a strip of 75.6 um and overflowed in global routing,
+by 240 tracks in two columns about 25 um wide over slice 1 and over the gap
+between slices 2 and 3 (run record top_route_1). The top synthesized to
+about 44,000 cells against the 24,000 planned, and its repair buffers on
+long wires took about two thirds of the horizontal tracks in those columns,
+where M4 carried 24 wires on 21 tracks. At 86.4 um, and with the slices'
+data pins spread along their edges, a few gcells still overflowed by a track
+each, most of them where the top's M5 straps take M4 tracks with their via
+stacks (run record top_route_2). The strip is now 97.2 um (360 rows), and
+the top's global route has no overflow.
+
 Die. The die is the slice height plus the strip and a margin of about 8 um at
-each edge, 92 + 72 + 16 = 180 um high. Its width is the four slices and three
+each edge, 92 + 72 + 16 = 180 um high. The layout uses a margin of 1.08 um
+and the taller strip, which gives a die of 673.056 x 192.240 um (3.50:1). Its width is the four slices and three
 channels (4 x 110 + 3 x 12 = 476 um), about 50 um for the register port,
 about 75 um for the engines and the fabric buffers, and the edge margins,
 about 620 um in all. That is 3.44:1, against the required 3.5:1. The strip's
@@ -486,9 +509,17 @@ are placed near their pins and slices.
 Clocking
 --------
 
-clk_core enters on the west edge. The top's tree runs a spine on M6 along the
-strip with M7 drops, one to each slice's clock pin in the middle of its north
-edge. Inside the slice the trunk is on M5 and M6. Nets above the final stage
+clk_core enters on the west edge. The plan gives the top's tree a spine on
+M6 along the strip with M7 drops, one to each slice's clock pin in the middle
+of its north edge. Inside the slice the trunk is on M5 and M6.
+
+The top's tree in the layout is the tree builder's, from a BUFx24 root at
+the pin with buffers at most 120 um apart, and its upper levels run on M6
+and M7. Two hand-built spines were tried and reached the far registers later
+and with more skew (run record top_clock_tree_2): the slices' own insertion
+delay of about 180 ps has to sit ahead of the top's registers, and a spine
+whose taps are balanced by hand did not place it there. The buffer that
+drives each slice's clock pin stands straight above the pin. Nets above the final stage
 stay on those layers (M5 and M6 in the slice, M6 and M7 at the top), and a
 script of the project measures their share against the 90% target.
 
@@ -500,8 +531,11 @@ clock pins hang on the register tree of their slice.
 Power grid and IR drop
 ----------------------
 
-The slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on
-M6. The SRAMs' supply pins are M4 straps, which the M5 straps cross. The top
+The slice has M1 and M2 rails, M5 straps every 2.7 um and M6 straps every
+5.4 um, with its supply pins on M6. At 5.4 um the datapath channel between
+the two SRAMs of a bank got a single M5 strap, and the short rails there
+dropped 0.59% (run record slice_signoff_whole_1); at 2.7 um each channel has
+four. The SRAMs' supply pins are M4 straps, which the M5 straps cross. The top
 has an M8 and M9 mesh that drops through M7 onto the slice straps. In the
 strip and at both ends, the top's rails are joined to the mesh by vertical
 straps on M5 and M7, so that no horizontal strap takes M4 or M6 tracks from

@@ -180,6 +180,42 @@ without macros. Each run has a record below the table.
      - 240
      - n/a
      - 10,989
+   * - top_tree_8
+     - alnair_lsu
+     - clock tree
+     - -89.4
+     - -168.9
+     - +3.9
+     - n/a
+     - n/a
+     - 12,147
+   * - top_route_7
+     - alnair_lsu
+     - global route
+     - +20.9 (tree)
+     - 0
+     - +1.9
+     - 5 edges
+     - n/a
+     - 11,711
+   * - top_route_15
+     - alnair_lsu
+     - global route
+     - -2.1 (tree)
+     - -3.9
+     - +5.5
+     - 0 edges
+     - n/a
+     - 11,533
+   * - top_route_18
+     - alnair_lsu
+     - global route after repair
+     - -2.1 (tree)
+     - -3.9
+     - +5.5
+     - 3 edges
+     - n/a
+     - 11,533 (tree)
 
 Records
 -------
@@ -203,3 +239,7 @@ Records
   buses spread along the edge, which passed.
 - ``top_clock_tree.rst`` and ``top_route_1.rst``: the top's clock tree and
   its global-route overflow.
+- ``top_clock_tree_2.rst``: two hand-built spines and the builder's tree
+  with a larger root.
+- ``top_route_2.rst``: the series of global routes of the top, their causes
+  and the overflow that repair still leaves.
