@@ -77,7 +77,8 @@ left.
      - (348.8, 98.0), 115%
    * - top_route_18
      - As top_route_17, with every net routed afresh after repair
-     - 0, and 3 after repair and the fresh route
+     - 0, and 3 after repair and the fresh route; setup -255.4 ps on
+       global routes
      - (348.8, 98.0), 115%
 
 Causes
@@ -106,10 +107,28 @@ repair buffers for sharper edges) and 2,850 hold buffers, and three gcell
 edges end one track over (379.1, 95.8), (368.2, 96.9) and (152.2, 151.6).
 The flow stops there, so the top has no detailed route yet.
 
+A trial of top_route_18's state with the stop taken out (not part of the
+flow) showed the cost of leaving setup to the ECO: on global routes setup
+was -169.3 ps before repair and -255.4 ps (TNS -18.1 ns) after the slew and
+hold repair. The worst paths are the cross-slice cancels, such as slice 3's
+res_a_stream[1] to slice 0's squash_stream[13], where 370 um of wire behind
+16 small slew buffers took 775 ps against about 440 ps for repeaters sized
+for delay::
+
+    u_slice3/res_a_stream[1] (lsu_slice)     358.5
+    ... 16 buffers (BUFx2 to BUFx5) ...
+    u_slice0/squash_stream[13] (lsu_slice)  1132.7   data arrival time
+    max_delay 1110.0, library setup time -181.7
+    slack (VIOLATED)                          -204.3
+
+Setup repair on global routes is therefore back in the flow, and the top
+stops at the overflow that it brings. The next step is to give the 48
+cancel nets and the other long strip nets buffers sized for delay on M6
+and M7 before repair, so that repair has less to size, and to take the
+remaining overflow from there.
+
 Not run: detailed routing from a route without overflow, the ECO, the
-top's GDS and its sign-off run. A trial detailed route of top_route_18's
-state with the stop taken out was started for information; its result is
-not part of the flow.
+top's GDS and its sign-off run.
 
 The first detailed routing of such a route (top_route_4, with the overflow
 check taken out as a trial) left 1,792 violations after three rounds, 1,300

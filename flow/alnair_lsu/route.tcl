@@ -55,12 +55,13 @@ estimate_parasitics -global_routing
 report_backend $build_dir/5_2_route.global
 
 # REPAIR ON GLOBAL ROUTES
-# Slew and hold only. Setup repair here sized cells all over the strip and
-# took the route from no overflow to 387 overflowing edges, while the tree
-# had left setup within 3 ps; setup is repaired on extracted wires in the
-# ECO stage.
+# Setup repair here sizes cells all over the strip, which took one route
+# from no overflow to 387 overflowing edges. Without it, the global routes'
+# wires left the cross-slice cancel paths 255 ps short, behind chains of
+# small slew buffers, so it stays.
 global_route -start_incremental
 repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 0
 repair_design -slew_margin 10
 repair_constant_nets scan_en
