@@ -22,37 +22,37 @@ flat column counts the top's tree and four copies of the slice's.
      - Flat
    * - Setup slack at SS, functional (ps)
      - >= 0
-     - 10.3
+     - 23.6
      - not run
      - not run
    * - Hold slack at FF, functional (ps)
      - >= 0
-     - 7.3
+     - 6.5
      - not run
      - not run
    * - Hold slack at FF, scan shift (ps)
      - >= 0
-     - 7.0
+     - 4.9
      - not run
      - not run
    * - Worst data transition at SS (ps)
      - <= 90
-     - 75.5
+     - 74.6
      - not run
      - not run
    * - Worst clock transition at SS (ps)
      - <= 60
-     - 58.1
+     - 58.2
      - not run
      - not run
    * - Worst fanout
      - <= 24
-     - 24
+     - 23
      - not run
      - not run
    * - Clock wire above the final stage on its layers (%)
      - >= 90
-     - 98.2
+     - 97.3
      - not run
      - not run
 
@@ -62,13 +62,13 @@ flat column counts the top's tree and four copies of the slice's.
    * - Column
      - Database
    * - lsu_slice
-     - flow database build/lsu_slice/6_final (netlist build/lsu_slice/6_final.v, sha256 37d967254d47)
+     - sign-off run build/signoff/lsu_slice (netlist build/signoff/lsu_slice/layout/final.v, sha256 0f52ad7e0974)
    * - alnair_lsu
      - not run
    * - Flat
      - not run
    * - Scripts
-     - commit 3dd3c1de763d
+     - commit ff84aca34e96 with local changes
 
 14 figures were not run, because their timing session or layout did not
 finish. They stand as not run above.

@@ -426,9 +426,10 @@ um2 on average.
 We planned with about 110 x 92 um. The first synthesis with clock gating gave
 14,982 cells in 2,610 um2 of cells with scan flops counted (run record
 synthesis), so cells and macros come to about 5,310 um2 and the core at 54%
-to about 9,830 um2. The flow snaps that to a core of 108.864 x 90.720 um (the
-0.054 um site and the 0.27 um row) inside a die of 111.024 x 92.880 um, which
-is 1.20:1. After placement and repair the core holds 57%.
+to about 9,830 um2. With the synthesis of the frozen RTL (5,243 um2 of
+cells and macros planned) the flow snaps the core to 108.000 x 90.720 um (the
+0.054 um site and the 0.27 um row) inside a die of 110.160 x 92.880 um, which
+is 1.19:1. After routing the core holds 60.4%.
 
 All slice ports are on the north edge, on M3 and M5. The four SRAMs sit along
 the south edge as two mirrored pairs, bank 0 west and bank 1 east. Their pins
