@@ -1,7 +1,7 @@
 all: slice-detail top-detail images check-floorplan check-floorplan-top
 
 # Results repeat exactly only at a fixed thread count.
-FLOW_THREADS := 6
+FLOW_THREADS := 10
 export FLOW_THREADS
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
