@@ -80,6 +80,11 @@ left.
      - 0, and 3 after repair and the fresh route; setup -255.4 ps on
        global routes
      - (348.8, 98.0), 115%
+   * - top_route_19
+     - M4 closed to routing in the register files' first 0.1 um, setup
+       repair on global routes limited to failing paths; not taken
+     - 7
+     - (266.8, 155.0), 115%
 
 Causes
 ------
@@ -126,6 +131,20 @@ stops at the overflow that it brings. The next step is to give the 48
 cancel nets and the other long strip nets buffers sized for delay on M6
 and M7 before repair, so that repair has less to size, and to take the
 remaining overflow from there.
+
+The same trial went on to detailed routing, which stopped after four
+rounds with 1,326 violations, 1,200 of them on M4 at the register files'
+west edges. The files' view leaves M4 open in its first 0.1 um, where its M4
+supply strips start 48 nm from the edge and 24 nm beside the signal pins,
+and the router ended pin wires inside that strip::
+
+    Metal Spacing   net:VSS net:net383859   (663.635, 101.040) M4
+    Lef58EolKeepOut net:VDD net:net383845   (663.654, 100.656) M4
+
+Putting the files on the M4 tracks did not change this. Closing that strip
+to routing (top_route_19) was judged at global route only, where the first
+route came out with 7 overflowing edges against none, so it was not taken,
+and its effect on detailed routing is not known.
 
 Not run: detailed routing from a route without overflow, the ECO, the
 top's GDS and its sign-off run.
