@@ -85,6 +85,11 @@ left.
        repair on global routes limited to failing paths; not taken
      - 7
      - (266.8, 155.0), 115%
+   * - top_route_20
+     - Setup repair on global routes limited to failing paths alone, the
+       whole flow at 10 threads; not taken
+     - 10
+     - 
 
 Causes
 ------
@@ -145,6 +150,13 @@ Putting the files on the M4 tracks did not change this. Closing that strip
 to routing (top_route_19) was judged at global route only, where the first
 route came out with 7 overflowing edges against none, so it was not taken,
 and its effect on detailed routing is not known.
+
+The layout tools' results depend on the thread count. top_route_15 ran
+to the tree at 6 threads, and top_route_17 and top_route_18 ran the route
+stage at 12. With the flow's fixed count of 10 threads, which reproduces the
+signed-off slice exactly, the same settings give 10 overflowing edges on the
+first global route (top_route_20), so the first route without overflow is
+not a property of the committed flow.
 
 Not run: detailed routing from a route without overflow, the ECO, the
 top's GDS and its sign-off run.
