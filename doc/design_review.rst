@@ -249,3 +249,32 @@ case names are the bench's.
        confirms it.
      - Flat timing of the routed top, which reports this stage by name
        (own check flat-timing); not yet run, since the top is not routed.
+
+Review of the protocol change
+-----------------------------
+
+Rows P1 and P2 changed the plan's protocol: a crossbar loss keeps the
+stream's epoch, and every slice cancels on all registered rejections, its
+own lanes included. That change was reviewed on its own against the
+requirements and the plan, by working cases through the RTL and the
+specification cycle by cycle. No fault was found in ten cases: two
+successive losses of an op while an older op is rejected, in every phase; a
+rejection and a loss of one stream in the same cycle; a stream alternating
+slices; engines interleaved by the stream arbiter; the waiting-op rule; the
+two-bit epoch's wrap-around; a replayed op that loses the crossbar; a
+predicated pop beside a rejection; lane B forwarded from a cancelled lane A;
+and a reset in mid-stream.
+
+The review found two places where the specification said more than the RTL
+does (the stream arbiter holds a losing engine op, and the waiting-op rule
+ends at a resolution without reject), and the specification now says what
+the RTL does. It also left these open:
+
+- No model or directed case covers a crossbar loss together with the cancel
+  one cycle late and lane B, and the protocol cases of the testbench use
+  slots only, so the engine path has no directed rejection or loss case.
+- The cancel relies on a fixed latency from the crossbar to the loop and on
+  at most one op of a stream in each stage. Neither is asserted in the RTL.
+- Starvation under the round robin with full write buffers, the register
+  port and resets of one domain alone were outside this review.
+

@@ -265,8 +265,9 @@ offered and never reaches a slice. The requester offers the same op, with the
 same epoch, in a later cycle, and issues nothing younger of that stream until
 it wins. Order is kept because nothing younger has left, and if an older op of
 the stream was rejected in the meantime, the epoch's drop still removes the
-re-offered op. The stream arbiter may offer another engine's op in between,
-since order is kept per stream.
+re-offered op. The stream arbiter keeps a losing engine op in its output
+register and offers it again, so the other engines wait behind it. That
+costs throughput only, since order is kept per stream.
 
 We first treated a crossbar loss as a rejection that ends the epoch. That rule
 fails. An older op W is in a slice while the next op X of the same stream
@@ -308,9 +309,10 @@ had been issued is sent again, and an op waiting for a crossbar lane is
 resent with the new epoch. Resolutions of other epochs are ignored.
 
 Waiting ops. A slot or engine whose op is rejected twice in a row (a pop that
-keeps finding its queue empty, say) keeps a single op in flight until one of
-its ops completes, so a waiting stream does not take a crossbar lane every
-cycle from streams that can make progress. This only holds back issue; order
+keeps finding its queue empty, say) keeps a single op in flight until a
+resolution without reject arrives (for a pop, that comes before its response
+is taken), so a waiting stream does not take a crossbar lane every cycle from
+streams that can make progress. This only holds back issue; order
 and outcomes are those of the replay rule.
 
 Two epoch bits are enough. An op reaches the loop three cycles after it is
