@@ -548,3 +548,13 @@ proc constant_net_violations {ports} {
     read_scene_constraints
     return $count
 }
+
+# MACRO VIEWS
+# A macro whose view leaves a layer open between its edge pins and its own
+# supply strips gets that layer closed over the whole cell, as the SRAM's
+# view already has it. The pins stay open.
+proc close_macro_layer {master_name layer_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbBox_create $master $layer 0 0 [$master getWidth] [$master getHeight]
+}

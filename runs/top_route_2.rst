@@ -90,6 +90,17 @@ left.
        whole flow at 10 threads; not taken
      - 10
      - 
+   * - top_route_21
+     - Trial: route stage of the flow on top_route_20's tree, overflow stop
+       taken out, M4 closed in the register files' first 0.1 um
+     - 6 after repair; 3,262 detailed-routing violations, all at the
+       register files
+     - 
+   * - top_route_22
+     - Trial: as top_route_21, M4 closed over the whole register file
+     - 5 after repair; no detailed-routing violation, setup +44.4 ps,
+       hold +4.0 ps
+     - 
 
 Causes
 ------
@@ -147,9 +158,38 @@ and the router ended pin wires inside that strip::
     Lef58EolKeepOut net:VDD net:net383845   (663.654, 100.656) M4
 
 Putting the files on the M4 tracks did not change this. Closing that strip
-to routing (top_route_19) was judged at global route only, where the first
-route came out with 7 overflowing edges against none, so it was not taken,
-and its effect on detailed routing is not known.
+to routing (top_route_19) was judged at global route, where the first route
+came out with 7 overflowing edges against none, so it was not taken.
+
+A second trial (top_route_21, not part of the flow) ran the committed route
+stage on top_route_20's tree, with setup repair on global routes and with
+the overflow stop taken out, and closed that strip to routing as a trial
+setting. After repair on global routes, setup was +11.2 ps and hold +4.1 ps,
+so the route gate passed. Detailed routing stopped after five rounds with
+3,262 violations, every one of them at the register files (x above 655 um);
+the rest of the die, the strip's overflowing gcells included, routed clean.
+The blocker for a routed top is therefore the register files' pin access,
+not the strip's overflow, and closing the strip made the register files
+worse (3,262 against 1,200).
+
+A third trial (top_route_22, same state and settings) closed M4 over the
+whole register file instead, as the SRAM's view already has it, by adding
+the obstruction to the cell's view in the session. Detailed routing then
+ended with no violation, the strip's overflowing gcells included (five
+edges one track over after repair on global routes). On extracted
+parasitics the flow's report read::
+
+    func_slow   setup worst    44.4 ps  total       0.0 ps
+    func_fast   hold  worst     4.0 ps  total       0.0 ps
+    cells 91212, 12658 um2 (no taps, fillers or macros)
+    network latency 252.0 (u_slice2/clk_core) to 559.9 ps
+    clock wire above the final stage: 12182.0 of 13147.4 um on M6-M7 (92.7%)
+
+with three clock slew misses at the register files' clock repeaters (75 ps
+against 60 ps). The route and ECO stages now close M4 over the register
+files. The committed flow still stops on the overflow of the global route,
+so the top's routed database, ECO, GDS and sign-off run wait for the next
+pass.
 
 The layout tools' results depend on the thread count. top_route_15 ran
 to the tree at 6 threads, and top_route_17 and top_route_18 ran the route

@@ -3,6 +3,12 @@ source flow/backend.tcl
 set clock_ports {clk_core clk_cfg}
 load_scenes 5_1_clock
 source $grade_dir/$level.layers.tcl
+
+# The register file's view leaves M4 open in its first 0.1 um, where its M4
+# supply strips start 48 nm from the edge, and the router ended pin wires
+# there: 1,200 spacing faults in a trial route. Closed as in the SRAM's view,
+# the same route had none.
+close_macro_layer fakeregfile_128x64 M4
 set_routing_layers -signal $signal_layers -clock $grade_clock_layers
 
 # CLOCK LAYERS
