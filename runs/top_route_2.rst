@@ -101,6 +101,16 @@ left.
      - 5 after repair; no detailed-routing violation, setup +44.4 ps,
        hold +4.0 ps
      - 
+   * - top_route_23
+     - The committed flow (M4 closed over the register files), placement of
+       top_route_15 and tree at 10 threads
+     - 1 on the first route
+     - (195.5, 153.9)
+   * - top_route_24
+     - As top_route_23, with every net routed afresh at 90% of the
+       horizontal tracks where a route overflows; not taken
+     - 2 on the fresh first route
+     - (379.1, 96.9), (195.5, 149.3)
 
 Causes
 ------
@@ -189,7 +199,10 @@ with three clock slew misses at the register files' clock repeaters (75 ps
 against 60 ps). The route and ECO stages now close M4 over the register
 files. The committed flow still stops on the overflow of the global route,
 so the top's routed database, ECO, GDS and sign-off run wait for the next
-pass.
+pass. In top_route_23 and top_route_24 the last overflowing gcells lay again
+in columns of the top's M5 strap pairs (x = 195.8 and 379.4 um), whose via
+stacks to the rails take M4 tracks; a route that counts 90% of the
+horizontal tracks still left two of them one track over.
 
 The layout tools' results depend on the thread count. top_route_15 ran
 to the tree at 6 threads, and top_route_17 and top_route_18 ran the route
