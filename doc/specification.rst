@@ -497,12 +497,18 @@ long wires took about two thirds of the horizontal tracks in those columns,
 where M4 carried 24 wires on 21 tracks. At 86.4 um, and with the slices'
 data pins spread along their edges, a few gcells still overflowed by a track
 each, most of them where the top's M5 straps take M4 tracks with their via
-stacks (run record top_route_2). The strip is now 97.2 um (360 rows), and
-the top's global route has no overflow.
+stacks (run record top_route_2). At 97.2 um (360 rows) the first global
+route still ended one track over in one or two gcells, beside the top's M5
+straps or along the slices' north edges, wherever the other fixes moved it,
+and the repair on global routes added thousands of buffers that made it
+overflow again (run record top_route_3). The strip is now 102.6 um (380
+rows), the strip's rails are fed from M3 straps, whose vias take no M4
+tracks, and sizing and buffering after the tree wait for the routed
+database. The global route then has no overflow.
 
 Die. The die is the slice height plus the strip and a margin of about 8 um at
 each edge, 92 + 72 + 16 = 180 um high. The layout uses a margin of 1.08 um
-and the taller strip, which gives a die of 673.056 x 192.240 um (3.50:1). Its width is the four slices and three
+and the taller strip, which gives a die of 673.056 x 197.640 um (3.41:1). Its width is the four slices and three
 channels (4 x 110 + 3 x 12 = 476 um), about 50 um for the register port,
 about 75 um for the engines and the fabric buffers, and the edge margins,
 about 620 um in all. That is 3.44:1, against the required 3.5:1. The strip's

@@ -41,22 +41,31 @@ for instance in top.each_inst():
 for name in used:
     layout.cell(name).clear()
 
-# A block's GDS brings via cells named as the design's own. They must hold
-# the same shapes, or the block's would replace the design's.
+# A block's GDS brings via cells named as the design's own. Where one holds
+# other shapes, the block's copy is renamed after the block, since merging by
+# name would replace the design's.
 def shapes_of(cell):
     return sorted((cell.layout().get_info(index).to_s(), str(shape.bbox()))
                   for index in cell.layout().layer_indexes() for shape in cell.shapes(index).each())
 
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
-for gds in cells.split():
+for number, gds in enumerate(cells.split()):
     incoming = pya.Layout()
     incoming.read(gds)
+    renamed = []
     for cell in incoming.each_cell():
         if cell.name.startswith("VIA_") and layout.has_cell(cell.name):
             if shapes_of(cell) != shapes_of(layout.cell(cell.name)):
-                sys.stderr.write("stream: via %s of %s differs from the design's\n" % (cell.name, gds))
-                sys.exit(1)
+                renamed.append(cell)
+    if renamed:
+        block = incoming.top_cells()[0].name
+        for cell in renamed:
+            sys.stderr.write("stream: via %s of %s differs from the design's, kept as %s_%s\n"
+                             % (cell.name, gds, block, cell.name))
+            cell.name = "%s_%s" % (block, cell.name)
+        gds = "%s.%d.gds" % (out, number)
+        incoming.write(gds)
     layout.read(gds, merge)
 
 for cell in list(layout.top_cells()):

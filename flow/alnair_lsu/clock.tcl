@@ -28,13 +28,16 @@ clock_tree_synthesis {*}$tree_options
 attach_macro_clocks $macro_clock_pins clk_core BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # REPAIR
-# Port budgets now count from the tree's mean arrival.
+# Port budgets now count from the tree's mean arrival. Slew is repaired
+# with 20% in hand, because the route stage does not repair: its global
+# route must see every buffer, and the routed wires come out longer than
+# these estimates.
 reread_constraints
 estimate_parasitics -placement
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 0
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 repair_constant_nets scan_en
 
 # LEGAL PLACEMENT

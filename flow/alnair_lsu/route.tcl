@@ -60,30 +60,11 @@ stop_on_overflow $build_dir/5_2_route.congestion.rpt
 estimate_parasitics -global_routing
 report_backend $build_dir/5_2_route.global
 
-# REPAIR ON GLOBAL ROUTES
-# Setup repair here sizes cells all over the strip, which took one route
-# from no overflow to 387 overflowing edges. Without it, the global routes'
-# wires left the cross-slice cancel paths 255 ps short, behind chains of
-# small slew buffers, so it stays.
-global_route -start_incremental
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 0
-repair_design -slew_margin 10
-repair_constant_nets scan_en
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/5_2_route.congestion.rpt
-
-# The incremental update routes only the nets that repair touched, around
-# the rest. Where that leaves overflow, every net is routed afresh.
-if {[file exists $build_dir/5_2_route.congestion.rpt]} {
-    file delete $build_dir/5_2_route.congestion.rpt
-    global_route -verbose -congestion_iterations 100 -congestion_report_file $build_dir/5_2_route.congestion.rpt
-}
-stop_on_overflow $build_dir/5_2_route.congestion.rpt
-estimate_parasitics -global_routing
-report_backend $build_dir/5_2_route.repaired
+# REPAIR
+# Repair on global routes added 3,500 to 6,200 buffers for slew and up to
+# 3,700 for hold, and the route overflowed again each time. With the strip
+# at 102.6 um, setup meets on global routes, so sizing and buffering wait
+# for the extracted wires of the routed database (the ECO stage).
 route_gate func_slow 30
 
 # DETAILED ROUTE

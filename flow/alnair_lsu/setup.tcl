@@ -7,7 +7,7 @@ set level_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib build/lsu_slice/l
 set aspect 3.5                      ;# width over height
 set core_margin 1.08
 set slice_channel 10.8              ;# at most 12 um between slices
-set strip_height 97.2               ;# crossbar and response buses above the slices
+set strip_height 102.6              ;# crossbar and response buses above the slices
 set west_width 43.2                 ;# register port
 set macro_halo 1.08
 
