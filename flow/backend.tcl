@@ -221,6 +221,48 @@ proc attach_macro_clocks {pins clock_port buffer repeater} {
     }
 }
 
+# A macro's repeater chain hangs on a net higher up the tree, whose buffer
+# may stand far from the chain's first repeater. Where it does, a buffer
+# beside that tree buffer takes the long wire, which the tree buffer, often
+# a small one with other loads, drove too slowly for the clock slew limit.
+# Returns the number of buffers added.
+proc tap_macro_clocks {master buffer reach} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set taps 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set base [string map {\\ "" [ _ ] _ . _} [$inst getName]]_clock
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+            set driver [net_driver [$iterm getNet]]
+            if {$driver eq "" || ![string match ${base}* [[$driver getInst] getName]]} continue
+            # Up the chain to its first repeater.
+            set first [$driver getInst]
+            while 1 {
+                set above [net_driver [[$first findITerm A] getNet]]
+                if {$above eq "" || ![string match ${base}* [[$above getInst] getName]]} break
+                set first [$above getInst]
+            }
+            if {[string match ${base}tap* [$first getName]] || $above eq ""} break
+            lassign [iterm_center [$first findITerm A]] first_x first_y
+            lassign [iterm_center $above] feed_x feed_y
+            if {abs($feed_x - $first_x) + abs($feed_y - $first_y) > $reach * $units} {
+                set load [get_pins [$first getName]/A]
+                insert_buffer -buffer_cell $buffer -load_pins $load \
+                    -location [list [expr {double($feed_x) / $units}] [expr {double($feed_y) / $units}]] \
+                    -buffer_name ${base}tap -net_name ${base}tap
+                puts [format "clock: %s gets a buffer beside %s, %.1f um from its chain" [$inst getName] \
+                          [[$above getInst] getName] \
+                          [expr {double(abs($feed_x - $first_x) + abs($feed_y - $first_y)) / $units}]]
+                incr taps
+            }
+            break
+        }
+    }
+    return $taps
+}
+
 # BARE CLOCK NETS
 # The tree builder leaves a clock gate that drives only a few registers with
 # no buffer below it. Such a net gets one buffer, so that every register

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -64,9 +65,12 @@ for number, gds in enumerate(cells.split()):
             sys.stderr.write("stream: via %s of %s differs from the design's, kept as %s_%s\n"
                              % (cell.name, gds, block, cell.name))
             cell.name = "%s_%s" % (block, cell.name)
-        gds = "%s.%d.gds" % (out, number)
-        incoming.write(gds)
-    layout.read(gds, merge)
+        renamed_gds = "%s.%d.gds" % (out, number)
+        incoming.write(renamed_gds)
+        layout.read(renamed_gds, merge)
+        os.remove(renamed_gds)
+    else:
+        layout.read(gds, merge)
 
 for cell in list(layout.top_cells()):
     if cell.name != design:

@@ -20,10 +20,15 @@ report_backend $build_dir/5_3_eco.before
 # REPAIR
 # Cells are sized and buffered on extracted wires. Only the nets whose pins
 # changed are routed again, and the rest of the route stays.
-if {![timing_met $clock_ports] || [constant_net_violations scan_en] > 0} {
-    remove_fillers
-    set routed [routed_net_pins]
-    global_route -start_incremental
+remove_fillers
+set routed [routed_net_pins]
+global_route -start_incremental
+set taps [tap_macro_clocks fakeregfile_128x64 BUFx16f_ASAP7_75t_L 20]
+if {$taps > 0} {
+    set upper_clock_nets [concat {*}[lmap port $clock_ports {upper_clock_nets $port}]]
+    run_hook clock_layers
+}
+if {$taps > 0 || ![timing_met $clock_ports] || [constant_net_violations scan_en] > 0} {
     buffer_bare_ports BUFx2_ASAP7_75t_R $clock_ports
     repair_design -slew_margin 10
     repair_timing -setup -setup_margin 5
@@ -38,6 +43,8 @@ if {![timing_met $clock_ports] || [constant_net_violations scan_en] > 0} {
     run_hook detail_route
     detailed_route {*}$detail_route_options
     stop_on_route_violations $build_dir/5_3_eco
+} else {
+    global_route -end_incremental
 }
 
 check_supplies
