@@ -216,6 +216,42 @@ without macros. Each run has a record below the table.
      - 3 edges
      - n/a
      - 11,533 (tree)
+   * - top_route_25
+     - alnair_lsu
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 1 edge
+     - n/a
+     - n/a
+   * - top_route_31
+     - alnair_lsu
+     - global route after repair (102.6 um strip)
+     - -34.8 (before repair)
+     - -134.1
+     - +3.9
+     - 10 edges
+     - n/a
+     - n/a
+   * - top_route_35
+     - alnair_lsu
+     - detailed route, ECO
+     - +12.9
+     - 0
+     - +6.5
+     - 0 edges
+     - 0
+     - 12,486
+   * - top_route_36
+     - alnair_lsu
+     - GDS
+     - +13.8
+     - 0
+     - +6.5
+     - 0 edges
+     - 0
+     - 12,489
 
 Records
 -------
@@ -243,3 +279,8 @@ Records
   with a larger root.
 - ``top_route_2.rst``: the series of global routes of the top, their causes
   and the overflow that repair still leaves.
+- ``top_route_3.rst``: the top's first routed database from the committed
+  flow: a taller strip, rails fed from M3 straps, no repair on global
+  routes, and buffers beside the register files' clock feeds.
+- ``slice_signoff_whole_4.rst``: the slice rebuilt from the committed files
+  and signed off again with the same figures.
