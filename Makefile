@@ -169,6 +169,11 @@ check-floorplan-top: build/alnair_lsu/4_detail.odb
 equiv-slice: build/lsu_slice/3_place.odb
 	@$(call prove_equal,lsu_slice,build/lsu_slice/3_place.v,build/equiv/lsu_slice,$(RTL_FILES))
 
+# The top's synthesized netlist against the RTL, with the slice as a box.
+# Both clocks are listed, so crossings and glitches are not judged here.
+equiv-top: build/alnair_lsu/synth.v build/lsu_slice/lsu_slice_slow.lib
+	@$(call prove_equal,alnair_lsu,build/alnair_lsu/synth.v,build/equiv/alnair_lsu,$(RTL_FILES))
+
 # EARLY SIGN-OFF
 # Constraints and taps before routing: the slice as CI places it, the top as
 # synthesized, against the slice's placed views.

@@ -32,6 +32,11 @@ foreach vt {L R SL} {
     }
 }
 lappend libraries $platform/lib/NLDM/fakeram_256x64.lib
+set clocks {clk_core}
+if {$level eq "alnair_lsu"} {
+    lappend libraries $platform/lib/NLDM/fakeregfile_128x64.lib [file normalize build/lsu_slice/lsu_slice_slow.lib]
+    lappend clocks clk_cfg
+}
 
 # REFERENCE
 # The RTL drives scan_out with a constant and the netlist with the chains, so
@@ -52,6 +57,9 @@ set channel [open $netlist]
 set text [read $channel]
 close $channel
 set count [regsub -line {^(\s*)scan_out,\n} $text {} text]
+if {$count == 0} {
+    set count [regsub {,\s*scan_out\);} $text {);} text]
+}
 incr count [regsub -line {^(\s*)output (\[\d+:0\] )?scan_out;} $text {\1wire \2scan_out;} text]
 if {$count != 2} {
     puts stderr "eqcheck: scan_out not found as expected in $netlist"
@@ -73,11 +81,12 @@ set job [list \
     "mode: replace" \
     "golden_x: free" \
     "coarse_cells: true" \
-    "clock: \['clk_core'\]" \
+    "clock: \[[join [lmap clock $clocks {format '%s' $clock}] {, }]\]" \
     "constants: {scan_en: 0}" \
     "clock_gates: as_enables" \
     "ignored_cells: \[TAPCELL_ASAP7_75t_R\]" \
     "hints: \['in/hints'\]" \
+    {*}[expr {[llength $clocks] > 1 ? [list "control_rule: off"] : {}}] \
     "threads: $threads" \
     "budget_wall_s: 600" \
     "report_json: report.json" \
