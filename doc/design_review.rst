@@ -278,3 +278,48 @@ the RTL does. It also left these open:
 - Starvation under the round robin with full write buffers, the register
   port and resets of one domain alone were outside this review.
 
+The testbench now covers the first item at its ports. The second and third
+are still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Open item
+     - Covered by
+     - Seen to fail
+   * - No directed case puts a stream engine through a slice rejection and a
+       crossbar loss, with the cancel one cycle late and lane B
+     - +test=protocol, cases protocol_engine_push_after_rejection and
+       protocol_engine_pop_after_rejection. Ingress engine 1 sends W, X and
+       Y into a full queue of four lines, and egress engine 3 pops its empty
+       queue once a cycle when fab_out opens. A slot pops or pushes the same
+       queue beside W, X or Y, and other slots crowd the slice. Each engine
+       runs 55 rounds, five cycles of the slot's op under each of eleven
+       crowds and round-robin primes. Both cases check only the data at the
+       ports against the reference model: every line must come out once and
+       in order. A monitor inside the design, used during development and
+       not kept, showed that each case contained a crossbar loss, a slice
+       rejection and lane cancels.
+     - Both cases fail on three copies of the RTL. Where the stream arbiter
+       drops an engine op that loses the crossbar, the push case fails with
+       "pop of queue 102 returned line 40 of engine 1 for queue 102,
+       expected line 39" and the pop case with "fab_out engine 3: pop of
+       queue 103 returned line 178 of slot 1 for queue 103, which was
+       already popped or never pushed". Where a slice's cancel ignores its
+       own lanes, they fail with "returned line 19 of engine 1 for queue
+       102, expected line 18" and "returned line 5 of slot 0 for queue 103,
+       expected line 4". Where a lone op is written into both lanes of its
+       slice, they fail with "returned line 11 of engine 1 for queue 102,
+       expected line 10" and "returned line 0 of slot 1 for queue 103, which
+       was already popped or never pushed".
+   * - The cancel relies on a fixed latency from the crossbar to the loop and
+       on one op of a stream in each stage, and neither is asserted
+     - Still open. The testbench must not reach inside the design, because
+       it also runs on netlists, and the RTL is frozen, so neither rule is
+       asserted.
+     - Copies with one more register between the crossbar and slice 2, or
+       at the inputs of every slice, pass +test=protocol. Other runs fail on
+       them where a pop takes eight cycles instead of seven
+       (alternating_slices_latency in +test=replay), and on data with slice
+       2 late. Neither check asserts either rule.

@@ -2199,6 +2199,147 @@ module alnair_lsu_tb;
     engine_stop(0);
   endtask
 
+  // ENGINE OPS AFTER A REJECTION
+  // The ingress engine pushes W, X and Y from fab_in back to back into a full
+  // queue of four lines, so W is rejected and X meets the loop one cycle
+  // behind it. Slot 0 pops the queue at cycle delay, counted from W's fab_in
+  // line. A slot op reaches the crossbar three cycles before a fab_in line
+  // sent in the same cycle, so at delay 4 the pop takes a lane beside X and
+  // makes room that X must not use. The crowd is sent to make W, X or Y
+  // lose the crossbar. Every line must leave the queue in fab_in order.
+  localparam int INGRESS_ENGINE = 1;
+  localparam int EGRESS_ENGINE = 3;
+  localparam int INGRESS_SLICE = 2;
+  localparam int EGRESS_SLICE = 3;
+  localparam int ENGINE_ROUND_QUEUE = 25;
+  localparam int ENGINE_IDLE_QUEUE = 27;
+  localparam int INGRESS_QUEUE_LINES = 4;
+  localparam int ENGINE_W_CYCLE = 3;                     // slot ops sent at this cycle meet W at the crossbar
+  localparam int EGRESS_FILL_LINES = REGION_LINES + 3;   // the region, then fab_out's register and two waiting lines
+
+  task automatic engine_push_round(crowd_shape shape, int delay);
+    int slice;
+    int queue;
+    int idle_queue;
+    logic [127:0] lines[$];
+    slice = INGRESS_SLICE;
+    queue = queue_of(slice, ENGINE_ROUND_QUEUE);
+    idle_queue = queue_of(slice, ENGINE_IDLE_QUEUE);
+
+    for (int line = 0; line < INGRESS_QUEUE_LINES; line++) begin
+      tr.fabric_send(INGRESS_ENGINE);
+      lines.push_back(tr.fabric_pending[$].data);
+    end
+    settle();
+    if (shape.phase >= 0)
+      prime_slice(slice, shape.phase);
+    $display("ROUND ingress engine %0d crowd %0d from %0d+%0d phase %0d delay %0d at cycle %0d", INGRESS_ENGINE,
+             shape.crowd_slot, shape.crowd_from, shape.crowd_cycles, shape.phase, delay, bench_log::now);
+
+    for (int cycle = -2; cycle <= 8; cycle++) begin
+      if (cycle >= 0 && cycle < 3) begin
+        tr.fabric_send(INGRESS_ENGINE);
+        lines.push_back(tr.fabric_pending[$].data);
+      end
+      if (cycle == delay) begin
+        tr.pop_line(0, queue, lines[0]);
+        tr.pop_line(0, queue, lines[1]);
+      end
+      if (cycle >= shape.crowd_from && cycle < shape.crowd_from + shape.crowd_cycles)
+        for (int slot = shape.crowd_slot; slot < NUM_SLOTS; slot++)
+          tr.pop(slot, idle_queue, OP_POP_PREDICATED, 0);
+      wait_cycles(1);
+    end
+
+    for (int index = 2; index < lines.size(); index++)
+      tr.pop_line(0, queue, lines[index]);
+    settle();
+  endtask
+
+  // The egress engine pops into fab_out, which is held until its region and
+  // the port's output are full. When fab_out opens, the engine pops its empty
+  // queue once a cycle: W is rejected and X follows one cycle behind. Slot 0
+  // pushes K1 and K2 at cycle delay, so that in one round K1 is pushed in a
+  // lane beside X, which would take it by the bypass if it were not
+  // cancelled. The engine must send every line once and K1 before K2.
+  task automatic engine_pop_round(crowd_shape shape, int delay);
+    int slice;
+    int queue;
+    int idle_queue;
+    int sent;
+    slice = EGRESS_SLICE;
+    queue = queue_of(slice, ENGINE_ROUND_QUEUE);
+    idle_queue = queue_of(slice, ENGINE_IDLE_QUEUE);
+
+    tr.fabric_out_hold = 1;
+    sent = tr.engine_lines_out[EGRESS_ENGINE];
+    for (int line = 0; line < EGRESS_FILL_LINES; line++)
+      tr.push(1, queue);
+    settle();
+    wait_cycles(20);
+    if (shape.phase >= 0)
+      prime_slice(slice, shape.phase);
+    $display("ROUND egress engine %0d crowd %0d from %0d+%0d phase %0d delay %0d at cycle %0d", EGRESS_ENGINE,
+             shape.crowd_slot, shape.crowd_from, shape.crowd_cycles, shape.phase, delay, bench_log::now);
+
+    for (int cycle = -2; cycle <= 12; cycle++) begin
+      if (cycle == 0)
+        tr.fabric_out_hold = 0;
+      if (cycle == delay) begin
+        tr.push(0, queue);
+        tr.push(0, queue);
+      end
+      if (cycle >= shape.crowd_from && cycle < shape.crowd_from + shape.crowd_cycles)
+        for (int slot = shape.crowd_slot; slot < NUM_SLOTS; slot++)
+          tr.pop(slot, idle_queue, OP_POP_PREDICATED, 0);
+      wait_cycles(1);
+    end
+
+    wait_engine_lines(EGRESS_ENGINE, sent + EGRESS_FILL_LINES + 2);
+    settle();
+  endtask
+
+  // Crowds that hold W, X or Y back for one or two cycles, and round-robin
+  // primes that let the engine or the slot take lane A. Whether a round met
+  // a crossbar loss, a rejection or a cancel cannot be seen at the ports, so
+  // the case checks only that every line comes out once and in order.
+  task automatic engine_after_rejection(bit egress);
+    crowd_shape shapes[$];
+    int queue;
+    if (egress) begin
+      queue = queue_of(EGRESS_SLICE, ENGINE_ROUND_QUEUE);
+      engine_start(EGRESS_ENGINE, 1, queue, 0);
+    end else begin
+      queue = queue_of(INGRESS_SLICE, ENGINE_ROUND_QUEUE);
+      configure_queue(queue, ENGINE_ROUND_QUEUE * QUEUE_LINES, INGRESS_QUEUE_LINES, 1);
+      engine_start(INGRESS_ENGINE, 0, queue, 0);
+    end
+    settle();
+
+    shapes.push_back('{2, -99, 0, -1, -99});
+    for (int from = ENGINE_W_CYCLE; from <= ENGINE_W_CYCLE + 2; from++)
+      shapes.push_back('{2, from, 1, -1, -99});
+    shapes.push_back('{2, ENGINE_W_CYCLE, 2, -1, -99});
+    shapes.push_back('{2, ENGINE_W_CYCLE + 1, 2, -1, -99});
+    shapes.push_back('{3, ENGINE_W_CYCLE + 1, 1, -1, -99});
+    for (int phase = 0; phase < NUM_SLOTS; phase++)
+      shapes.push_back('{3, ENGINE_W_CYCLE, 1, phase, -99});
+    foreach (shapes[index])
+      for (int delay = ENGINE_W_CYCLE - 1; delay <= ENGINE_W_CYCLE + 3; delay++)
+        if (egress)
+          engine_pop_round(shapes[index], delay);
+        else
+          engine_push_round(shapes[index], delay);
+
+    if (egress) begin
+      engine_stop(EGRESS_ENGINE);
+      tr.sb.engine_consumer[queue] = 0;
+    end else begin
+      engine_stop(INGRESS_ENGINE);
+      configure_queue(queue, ENGINE_ROUND_QUEUE * QUEUE_LINES, QUEUE_LINES, 1);
+    end
+  endtask
+
   task automatic test_protocol();
     if (case_selected("protocol_loss_after_rejection")) begin
       case_begin("protocol_loss_after_rejection");
@@ -2252,6 +2393,18 @@ module alnair_lsu_tb;
     if (case_selected("protocol_loss_overtake_other_slice")) begin
       case_begin("protocol_loss_overtake_other_slice");
       overtake_after_loss(2);
+      case_end();
+    end
+
+    if (case_selected("protocol_engine_push_after_rejection")) begin
+      case_begin("protocol_engine_push_after_rejection");
+      engine_after_rejection(0);
+      case_end();
+    end
+
+    if (case_selected("protocol_engine_pop_after_rejection")) begin
+      case_begin("protocol_engine_pop_after_rejection");
+      engine_after_rejection(1);
       case_end();
     end
   endtask
@@ -3286,7 +3439,7 @@ module alnair_lsu_tb;
     tr = new(seed);
     if (test_name == "workload")
       cycle_limit = 40000;
-    else if (test_name == "resets")
+    else if (test_name == "resets" || test_name == "protocol")
       cycle_limit = 100000;
     else
       cycle_limit = 60000;

@@ -36,6 +36,37 @@ set faults {
         "    if (!core_half_reset_n) begin"
         "    if (!core_half_reset_late_n) begin"
     }
+    engine_loss_dropped {
+        stream_arbiter.sv
+        "      offered.valid <= ~engine_replay\[offered.engine\];"
+        "      offered.valid <= 1'b0;"
+    }
+    own_lanes_no_cancel {
+        squash_tracker.sv
+        "    for (int source = 0; source < SOURCES; source++) begin\n      cancel_a |="
+        "    for (int source = 0; source < SOURCES - 2; source++) begin\n      cancel_a |="
+    }
+    lane_b_copies_a {
+        xbar_request.sv
+        "        lane_b_valid\[slice\] <= second_winner\[slice\] != '0;"
+        "        lane_b_valid\[slice\] <= slice_requests\[slice\] != '0;"
+        xbar_request.sv
+        "        if (second_winner\[slice\]\[requester\]) begin"
+        "        if (second_winner\[slice\]\[requester\] || (first_winner\[slice\]\[requester\] && second_winner\[slice\] == '0)) begin"
+    }
+    crossbar_lane_late {
+        alnair_lsu.sv
+        "  // SLICE 2\n  lsu_slice u_slice2 (\n"
+        "  // SLICE 2\n  logic                         late_a_valid;\n  logic \[1:0\]                   late_a_op;\n  logic \[LOCAL_QUEUE_WIDTH-1:0\] late_a_queue;\n  logic \[STREAM_WIDTH-1:0\]      late_a_stream;\n  logic \[EPOCH_WIDTH-1:0\]       late_a_epoch;\n  logic \[TAG_WIDTH-1:0\]         late_a_tag;\n  logic \[DATA_WIDTH-1:0\]        late_a_data;\n  logic                         late_b_valid;\n  logic \[1:0\]                   late_b_op;\n  logic \[LOCAL_QUEUE_WIDTH-1:0\] late_b_queue;\n  logic \[STREAM_WIDTH-1:0\]      late_b_stream;\n  logic \[EPOCH_WIDTH-1:0\]       late_b_epoch;\n  logic \[TAG_WIDTH-1:0\]         late_b_tag;\n  logic \[DATA_WIDTH-1:0\]        late_b_data;\n\n  always_ff @(posedge clk_core) begin\n    late_a_valid <= core_reset_n & lane_a_valid\[2\];\n    late_a_op <= lane_a_op\[2\];\n    late_a_queue <= lane_a_queue\[2\];\n    late_a_stream <= lane_a_stream\[2\];\n    late_a_epoch <= lane_a_epoch\[2\];\n    late_a_tag <= lane_a_tag\[2\];\n    late_a_data <= lane_a_data\[2\];\n    late_b_valid <= core_reset_n & lane_b_valid\[2\];\n    late_b_op <= lane_b_op\[2\];\n    late_b_queue <= lane_b_queue\[2\];\n    late_b_stream <= lane_b_stream\[2\];\n    late_b_epoch <= lane_b_epoch\[2\];\n    late_b_tag <= lane_b_tag\[2\];\n    late_b_data <= lane_b_data\[2\];\n  end\n\n  lsu_slice u_slice2 (\n"
+        alnair_lsu.sv
+        "    .req_a_valid   (lane_a_valid\[2\]),\n    .req_a_op      (lane_a_op\[2\]),\n    .req_a_queue   (lane_a_queue\[2\]),\n    .req_a_stream  (lane_a_stream\[2\]),\n    .req_a_epoch   (lane_a_epoch\[2\]),\n    .req_a_tag     (lane_a_tag\[2\]),\n    .req_a_data    (lane_a_data\[2\]),\n    .req_b_valid   (lane_b_valid\[2\]),\n    .req_b_op      (lane_b_op\[2\]),\n    .req_b_queue   (lane_b_queue\[2\]),\n    .req_b_stream  (lane_b_stream\[2\]),\n    .req_b_epoch   (lane_b_epoch\[2\]),\n    .req_b_tag     (lane_b_tag\[2\]),\n    .req_b_data    (lane_b_data\[2\]),\n"
+        "    .req_a_valid   (late_a_valid),\n    .req_a_op      (late_a_op),\n    .req_a_queue   (late_a_queue),\n    .req_a_stream  (late_a_stream),\n    .req_a_epoch   (late_a_epoch),\n    .req_a_tag     (late_a_tag),\n    .req_a_data    (late_a_data),\n    .req_b_valid   (late_b_valid),\n    .req_b_op      (late_b_op),\n    .req_b_queue   (late_b_queue),\n    .req_b_stream  (late_b_stream),\n    .req_b_epoch   (late_b_epoch),\n    .req_b_tag     (late_b_tag),\n    .req_b_data    (late_b_data),\n"
+    }
+    slice_lane_late {
+        lsu_slice.sv
+        "  always_ff @(posedge clk_core) begin\n    if (!rst_core_n) begin\n      lane_a_valid <= 1'b0;\n      lane_b_valid <= 1'b0;\n    end else begin\n      lane_a_valid <= req_a_valid;\n      lane_b_valid <= req_b_valid;\n    end\n  end\n\n  always_ff @(posedge clk_core) begin\n    lane_a_op <= req_a_op;\n    lane_a_queue <= req_a_queue;\n    lane_a_stream <= req_a_stream;\n    lane_a_epoch <= req_a_epoch;\n    lane_a_tag <= req_a_tag;\n    lane_a_data <= req_a_data;\n    lane_b_op <= req_b_op;\n    lane_b_queue <= req_b_queue;\n    lane_b_stream <= req_b_stream;\n    lane_b_epoch <= req_b_epoch;\n    lane_b_tag <= req_b_tag;\n    lane_b_data <= req_b_data;\n  end\n"
+        "  logic                         early_a_valid;\n  logic \[1:0\]                   early_a_op;\n  logic \[LOCAL_QUEUE_WIDTH-1:0\] early_a_queue;\n  logic \[STREAM_WIDTH-1:0\]      early_a_stream;\n  logic \[EPOCH_WIDTH-1:0\]       early_a_epoch;\n  logic \[TAG_WIDTH-1:0\]         early_a_tag;\n  logic \[DATA_WIDTH-1:0\]        early_a_data;\n  logic                         early_b_valid;\n  logic \[1:0\]                   early_b_op;\n  logic \[LOCAL_QUEUE_WIDTH-1:0\] early_b_queue;\n  logic \[STREAM_WIDTH-1:0\]      early_b_stream;\n  logic \[EPOCH_WIDTH-1:0\]       early_b_epoch;\n  logic \[TAG_WIDTH-1:0\]         early_b_tag;\n  logic \[DATA_WIDTH-1:0\]        early_b_data;\n\n  always_ff @(posedge clk_core) begin\n    if (!rst_core_n) begin\n      early_a_valid <= 1'b0;\n      early_b_valid <= 1'b0;\n      lane_a_valid <= 1'b0;\n      lane_b_valid <= 1'b0;\n    end else begin\n      early_a_valid <= req_a_valid;\n      early_b_valid <= req_b_valid;\n      lane_a_valid <= early_a_valid;\n      lane_b_valid <= early_b_valid;\n    end\n  end\n\n  always_ff @(posedge clk_core) begin\n    early_a_op <= req_a_op;\n    early_a_queue <= req_a_queue;\n    early_a_stream <= req_a_stream;\n    early_a_epoch <= req_a_epoch;\n    early_a_tag <= req_a_tag;\n    early_a_data <= req_a_data;\n    early_b_op <= req_b_op;\n    early_b_queue <= req_b_queue;\n    early_b_stream <= req_b_stream;\n    early_b_epoch <= req_b_epoch;\n    early_b_tag <= req_b_tag;\n    early_b_data <= req_b_data;\n    lane_a_op <= early_a_op;\n    lane_a_queue <= early_a_queue;\n    lane_a_stream <= early_a_stream;\n    lane_a_epoch <= early_a_epoch;\n    lane_a_tag <= early_a_tag;\n    lane_a_data <= early_a_data;\n    lane_b_op <= early_b_op;\n    lane_b_queue <= early_b_queue;\n    lane_b_stream <= early_b_stream;\n    lane_b_epoch <= early_b_epoch;\n    lane_b_tag <= early_b_tag;\n    lane_b_data <= early_b_data;\n  end\n"
+    }
 }
 
 lassign $argv fault out_dir
