@@ -38,6 +38,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
+[[retimed]]
+registers = ["u_slot0.*", "u_slot1.*", "u_slot2.*", "u_slot3.*"]
+reason = "6,045 registers of the four slot ports (the age matrix, which stores only older_than[i][j] for i < j, and the entries, issue and response registers behind it) do not compare one by one with the RTL in the register-by-register check, and 124 of the RTL have no partner; the equivalence proof of the synthesized top against the RTL with registers free and the slice as a box (make equiv-top) passes, and sign-off's equiv check holds the final netlist to the synthesized one"
+
 [power]
 workload = "test=workload"
 from_ns = "mix_window_start_ns"
