@@ -508,7 +508,8 @@ database. The global route then has no overflow.
 
 Die. The die is the slice height plus the strip and a margin of about 8 um at
 each edge, 92 + 72 + 16 = 180 um high. The layout uses a margin of 1.08 um
-and the taller strip, which gives a die of 673.056 x 197.640 um (3.41:1). Its width is the four slices and three
+and the taller strip, which gives a die 198.720 um high. Its width follows the
+required 3.5:1, 695.520 um. The width needed is the four slices and three
 channels (4 x 110 + 3 x 12 = 476 um), about 50 um for the register port,
 about 75 um for the engines and the fabric buffers, and the edge margins,
 about 620 um in all. That is 3.44:1, against the required 3.5:1. The strip's

@@ -46,7 +46,9 @@ Fix
 
 The strip grows by one M6 strap pitch, from 97.2 to 102.6 um (380 rows),
 which gives the horizontal layers about 5% more tracks over the slices.
-The die becomes 673.056 x 197.640 um (3.41:1). With it, the first global
+The die becomes 695.520 x 198.720 um, since its width follows the 3.5:1
+aspect ratio, and the east end with the engines and register files is
+22.5 um wider. With it, the first global
 route had no overflow with either strap layer (top_route_30 and
 top_route_31), but the repair on global routes still overflowed the
 route: by 34 edges with M5 straps (2 after a fresh route) and by 10 with

@@ -22,13 +22,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # reaches the rails with one via each and climbs to M6 only where it crosses
 # an M6 strap, every 5.4 um. The M7 pairs stand clear of the slices' clock
 # pins: a pair over slice 0's pin left its clock drop no way down, and global
-# routing overflowed in the gcell row along the slice's edge.
+# routing overflowed in the gcell row along the slice's edge. A second set of
+# M7 pairs, 7.4 um east of the first and also clear of the four clock pins,
+# halves the run of the slices' M6 pins and of the M6 straps over the
+# register files to the nearest M7. With one set, sign-off's static drop was
+# 2.2% at the register files and 1.6% in the slices, against 1.5%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 5.31 -pitch 10.8 -offset 0.333 -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.01
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 9.41
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
