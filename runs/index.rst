@@ -284,3 +284,9 @@ Records
   routes, and buffers beside the register files' clock feeds.
 - ``slice_signoff_whole_4.rst``: the slice rebuilt from the committed files
   and signed off again with the same figures.
+- ``top_signoff_whole_1.rst``: the top's first whole sign-off run, stopped
+  on its rtl, crossings and IR-drop failures, and their fixes.
+- ``top_signoff_whole_2.rst``: the top's whole sign-off run on the second
+  set of M7 pairs.
+- ``top_ir_drop.rst``: the top's IR drop fed over its M9 straps and, as a
+  trial, from the specification's bumps.
