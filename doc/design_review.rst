@@ -245,8 +245,14 @@ case names are the bench's.
        grants sits in the middle of the strip (run record top_placement).
        After the clock tree, on placement parasitics at SS with the grade,
        the lane registers meet with 68.0 ps and the grant loop back to the
-       requesters with 30.7 ps (run top_route_15). Open until the routed top
-       confirms it.
+       requesters with 30.7 ps (run top_route_15). On the routed top, in
+       flat timing at SS with the grade (make flat-timing, on the top's own
+       extraction of run top_route_36 and the slice's sign-off parasitics),
+       the stage from the requester registers to the crossbar lane registers
+       meets with 174.6 ps, the response stage 6 to 7 with 257.5 ps and the
+       cross-slice cancel with 181.1 ps. The grant loop was not reported by
+       name there; the flat worst setup slack of the whole design is
+       +29.3 ps.
      - Flat timing of the routed top, which reports this stage by name
        (own check flat-timing); not yet run, since the top is not routed.
 
