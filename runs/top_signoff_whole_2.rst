@@ -5,7 +5,7 @@ Run top_signoff_whole_2 is ``signoff run signoff/alnair_lsu.toml -j 4
 --record`` on the top of commit 539dde4: the second set of M7 pairs, the
 slot ports listed under [[retimed]], the register port's crossings listed,
 and the slice of slice_signoff_whole_4. It started at 13:30 and had passed
-21 checks after 92 minutes::
+24 checks after 151 minutes::
 
     PASS  rtl          6 of 6 items passed, 361 s
     PASS  crossings    7 of 7 items passed, 2586 s
@@ -16,12 +16,14 @@ and the slice of slice_signoff_whole_4. It started at 13:30 and had passed
           note: the deck ran on 280 of the die's 1400 windows; --seed draws others
     PASS  ir           2 of 2 items passed, 5512 s
           note: static, with ideal supplies: VDD over its 43 pin shapes on M9; VSS over its 43 pin shapes on M9
+    PASS  clocks       16 of 16 items passed, 9034 s
+    PASS  constrained  19 of 19 items passed, 9035 s
+    PASS  sdc          23 of 23 items passed, 9036 s
 
 The others that passed are lock, size, structure, design, equiv, bench,
 coverage, placement, gatesim, grid, mutants, power, parasitics and
-corners. Clocks, routing, sdc, constrained, exceptions and levels had not
-reported when this record was written, with a single-threaded timing audit
-(timing/func/SS/audit.tcl) running for 40 minutes, so the run has no
+corners. Routing (its tiled check of the routed database), exceptions and
+levels had not reported when this record was written, so the run has no
 verdict here and the top is not signed off.
 
 Figures read from the run's own reports:
