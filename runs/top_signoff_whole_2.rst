@@ -5,7 +5,7 @@ Run top_signoff_whole_2 is ``signoff run signoff/alnair_lsu.toml -j 4
 --record`` on the top of commit 539dde4: the second set of M7 pairs, the
 slot ports listed under [[retimed]], the register port's crossings listed,
 and the slice of slice_signoff_whole_4. It started at 13:30 and had passed
-24 checks after 151 minutes::
+25 checks after 152 minutes::
 
     PASS  rtl          6 of 6 items passed, 361 s
     PASS  crossings    7 of 7 items passed, 2586 s
@@ -19,10 +19,12 @@ and the slice of slice_signoff_whole_4. It started at 13:30 and had passed
     PASS  clocks       16 of 16 items passed, 9034 s
     PASS  constrained  19 of 19 items passed, 9035 s
     PASS  sdc          23 of 23 items passed, 9036 s
+    PASS  macros       11 of 11 items passed, 9128 s
 
 The others that passed are lock, size, structure, design, equiv, bench,
 coverage, placement, gatesim, grid, mutants, power, parasitics and
-corners. Routing (its tiled check of the routed database), exceptions and
+corners. The run was stopped at 16:10, with the session's time for
+landing used up. Routing (its tiled check of the routed database), exceptions and
 levels had not reported when this record was written, so the run has no
 verdict here and the top is not signed off.
 
