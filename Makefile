@@ -14,7 +14,7 @@ RTL_FILES := rtl/lsu_pkg.sv $(sort $(filter-out rtl/lsu_pkg.sv,$(wildcard rtl/*.
 FLOW_COMMON := flow/run.tcl flow/common.tcl flow/scan.tcl $(TOOL_HOOKS)
 LEVELS := lsu_slice alnair_lsu
 
-.PHONY: all ci grade synth synth-slice synth-top slice-place slice-detail slice-abstract \
+.PHONY: bump-sources all ci grade synth synth-slice synth-top slice-place slice-detail slice-abstract \
 	top-place top-detail check-floorplan check-floorplan-top equiv-slice early-slice early-top \
 	qps-trial images FORCE
 FORCE:
@@ -192,6 +192,14 @@ QPS_VALUES := 16 24 32 36 40 48
 
 qps-trial: build/grade/lsu_slice.tcl build/grade/alnair_lsu.tcl
 	$(call qps_trial,build/qps,$(QPS_VALUES),$(RTL_FILES))
+
+# BUMP FEED POINTS
+# The sources lines of the top's sign-off configuration come from its final
+# DEF. The target fails where the committed lines differ from them.
+BUMP_DEF ?= build/alnair_lsu/6_final.def
+bump-sources: build/alnair_lsu/6_final.odb
+	python3 scripts/bump_sources.py $(BUMP_DEF) > build/alnair_lsu/bump_sources.txt
+	grep '^sources\.' signoff/alnair_lsu.toml | diff -q - build/alnair_lsu/bump_sources.txt
 
 # PICTURES
 # Placed cells coloured by unit, with the macros and the pins on the edge.

@@ -32,7 +32,10 @@ if {$taps > 0 || ![timing_met $clock_ports] || [constant_net_violations scan_en]
     buffer_bare_ports BUFx2_ASAP7_75t_R $clock_ports
     repair_design -slew_margin 10
     repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin 0
+    # Sign-off read hold 3.9 ps worse than this stage's extraction (+1.2
+    # against +5.1 ps at FF, top_signoff_whole_2), so hold is repaired with
+    # 10 ps in hand.
+    repair_timing -hold -hold_margin 10
     repair_design -slew_margin 10
     repair_constant_nets scan_en
     detailed_placement

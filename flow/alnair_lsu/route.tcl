@@ -58,13 +58,27 @@ file delete $build_dir/5_2_route.congestion.rpt
 global_route -verbose -congestion_iterations 100 -congestion_report_file $build_dir/5_2_route.congestion.rpt
 stop_on_overflow $build_dir/5_2_route.congestion.rpt
 estimate_parasitics -global_routing
-report_backend $build_dir/5_2_route.global
 
 # REPAIR
 # Repair on global routes added 3,500 to 6,200 buffers for slew and up to
-# 3,700 for hold, and the route overflowed again each time. With the strip
-# at 102.6 um, setup meets on global routes, so sizing and buffering wait
-# for the extracted wires of the routed database (the ECO stage).
+# 3,700 for hold, and the route overflowed again each time, so buffering
+# waits for the extracted wires of the routed database (the ECO stage).
+# Nets that cross the die read up to 210 ps slower here than on the
+# placement's estimates, and a change to the M8 and M9 mesh alone moved the
+# worst setup on global routes from +3.5 to -54.8 ps (csr_wdata to slice 3).
+# Failing paths are therefore resized and given faster cells here, with no
+# cell added or moved, so that the route keeps its room.
+if {[lindex [scene_slack func_slow max] 0] < 0} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5 -few_cells -skip_buffering -skip_gate_cloning \
+        -skip_remap -skip_cell_moves
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    stop_on_overflow $build_dir/5_2_route.congestion.rpt
+    estimate_parasitics -global_routing
+}
+report_backend $build_dir/5_2_route.global
 route_gate func_slow 30
 
 # DETAILED ROUTE
