@@ -77,8 +77,8 @@ so the block holds its own hold margin at every port.
      - own
      - resets are synchronized inside
    * - Scan
-     - scan_en, scan_in[26:0], scan_out[26:0]
-     - 55
+     - scan_en, scan_in[28:0], scan_out[28:0]
+     - 59
      - both
      - 40% of the 10 ns shift period
 

@@ -418,4 +418,10 @@ Scan and test
      - Chain outputs, numbered as scan_in.
 
 Every flop is on a chain, and clock gates pass the clock while scan_en is
-high. Shift runs with both clocks at 10 ns.
+high. Shift runs with both clocks at 10 ns. A scan input reaches only scan
+data pins, through buffers and inverters, so it carries no data in
+functional mode. A scan output shows the last flop of its chain in every
+mode, and only a tester in shift mode may sample it. The functional mode's
+constraints give the slices' scan ports two cycles on that basis, and
+``make scan-shift`` checks the fan-out of every scan input and the source
+of every scan enable in the routed netlists.

@@ -55,7 +55,9 @@ endef
 # SCAN SHIFT
 # Every chain of each level's routed netlist is traced from its scan output
 # back to its scan input, and then shifted in the simulator with scan_en
-# high and both clocks at 10 ns.
+# high and both clocks at 10 ns. The trace also follows each scan input
+# forward and each scan enable back, for the func mode's multicycle paths
+# on the slices' scan ports.
 SCAN_DIR := $(CHECK_DIR)/scan
 
 # $(call scan_level,LEVEL,NETLISTS,DEFINES)

@@ -211,6 +211,154 @@ dict for {bit chain} [chains_of $level] {
 close $table
 close $listing
 
+# SCAN PORTS
+# A scan input may reach, through buffers and inverters, only the scan data
+# pins of scan flops and the scan inputs of hardened blocks, and every scan
+# flop's enable must come from scan_en through buffers and pairs of
+# inverters. With scan_en
+# held at 0, as the func mode holds it, no data then passes from a scan
+# input. The func mode's multicycle paths on the slices' scan ports rest
+# on this.
+set load_tables {}
+proc loads_of {module} {
+    global modules load_tables
+    if {[dict exists $load_tables $module]} {
+        return [dict get $load_tables $module]
+    }
+    set ports [dict get $modules $module ports]
+    set loads {}
+    dict for {name entry} [dict get $modules $module cells] {
+        lassign $entry cell pins
+        set outputs [output_pins $cell]
+        dict for {pin connection} $pins {
+            if {$pin in $outputs} continue
+            set index 0
+            foreach bit [netlist_bits $connection $ports 1] {
+                dict lappend loads $bit [list $name $pin $index]
+                incr index
+            }
+        }
+    }
+    dict for {left right} [dict get $modules $module assigns] {
+        dict lappend loads $right [list "" assign $left]
+    }
+    dict set load_tables $module $loads
+    return $loads
+}
+
+proc scan_input_problems {module bit} {
+    global modules
+    set loads [loads_of $module]
+    set cells [dict get $modules $module cells]
+    set ports [dict get $modules $module ports]
+    set problems {}
+    set reached 0
+    set queue [list $bit]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {![dict exists $loads $net]} continue
+        foreach load [dict get $loads $net] {
+            lassign $load inst pin index
+            if {$inst eq ""} {
+                lappend queue $index
+                continue
+            }
+            set cell [lindex [dict get $cells $inst] 0]
+            if {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+                lappend queue [pin_net $module $inst Y 0]
+            } elseif {[regexp {^SDFH} $cell] && $pin eq "SI"} {
+                incr reached
+            } elseif {[dict exists $modules $cell] && $pin eq "scan_in"} {
+                set inner [lindex [netlist_bits scan_in [dict get $modules $cell ports] 1] $index]
+                lassign [scan_input_problems $cell $inner] inner_reached inner_problems
+                incr reached $inner_reached
+                foreach problem $inner_problems {
+                    lappend problems "$inst/$problem"
+                }
+            } else {
+                lappend problems "$inst ($cell) pin $pin"
+            }
+        }
+    }
+    if {!$reached} {
+        lappend problems "no scan data pin"
+    }
+    return [list $reached $problems]
+}
+
+proc enable_problems {module} {
+    global modules
+    set driven [drivers $module]
+    set assigns [dict get $modules $module assigns]
+    set cells [dict get $modules $module cells]
+    set problems {}
+    set checked 0
+    dict for {name entry} $cells {
+        lassign $entry cell pins
+        if {[regexp {^SDFH} $cell]} {
+            set pin SE
+        } elseif {[dict exists $modules $cell]} {
+            foreach problem [enable_problems $cell] {
+                lappend problems "$name/$problem"
+            }
+            if {![dict exists $pins scan_en]} continue
+            set pin scan_en
+        } else {
+            continue
+        }
+        incr checked
+        set net [pin_net $module $name $pin 0]
+        set inverted 0
+        while 1 {
+            while {[dict exists $assigns $net]} {
+                set net [dict get $assigns $net]
+            }
+            if {$net eq "scan_en" || ![dict exists $driven $net]} break
+            lassign [dict get $driven $net] driver
+            set driver_cell [lindex [dict get $cells $driver] 0]
+            if {[regexp {^(INV|CKINV)} $driver_cell]} {
+                set inverted [expr {!$inverted}]
+            } elseif {![regexp {^(BUF|HB)} $driver_cell]} {
+                break
+            }
+            set net [pin_net $module $driver A 0]
+        }
+        if {$net ne "scan_en"} {
+            lappend problems "$name pin $pin comes from $net"
+        } elseif {$inverted} {
+            lappend problems "$name pin $pin comes from scan_en inverted"
+        }
+    }
+    if {!$checked} {
+        lappend problems "no scan flop"
+    }
+    return $problems
+}
+
+set inputs [netlist_bits scan_in [dict get $modules $level ports] 1]
+set bad_inputs 0
+set data_pins 0
+foreach bit $inputs {
+    lassign [scan_input_problems $level $bit] reached problems
+    incr data_pins $reached
+    if {[llength $problems]} {
+        incr bad_inputs
+        fail "$bit reaches [lindex $problems 0][expr {[llength $problems] > 1 ? " and [expr {[llength $problems] - 1}] more" : ""}]"
+    }
+}
+if {!$bad_inputs} {
+    puts "ok   each of [llength $inputs] scan inputs reaches only scan data pins ($data_pins pins)"
+}
+set problems [enable_problems $level]
+if {[llength $problems]} {
+    fail "[llength $problems] scan enables not from scan_en, the first [lindex $problems 0]"
+} else {
+    puts "ok   every scan flop's enable comes from scan_en, not inverted"
+}
+
 # COVERAGE
 set all [scan_flops $level]
 set twice [llength [dict filter $on_chain value {[2-9]*}]]
