@@ -82,7 +82,9 @@ case names are the bench's.
      - The split is 0.5% in the slice and 1.5% at the top. Each bump is
        modelled as the points where the M9 straps pass under its 16 um pad,
        and one bump pair sits over the two-port macros.
-     - Sign-off IR check at both levels, and the project's sum of the two
+     - Sign-off IR check at both levels, the top's with the bump model's
+       feed points (1.26% and 1.21% in top_signoff_whole_3, with M8 and M9
+       straps 2 um wide and 1 um apart), and the project's sum of the two
        levels' drops against 2%.
    * - R7
      - The pointer-loop budget of 1,077 ps left out 80 ps of skew, about

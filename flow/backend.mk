@@ -106,7 +106,8 @@ define routed_image
 @rm -f $@
 printf '%s\n' $(foreach lef,$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 		$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(2),"read_lef $(lef)") \
-	"read_def build/$(1)/6_final.def" "save_image -width 800 $@" \
+	"read_def build/$(1)/6_final.def" \
+	"save_image -width 800 $(foreach layer,V7 M8 V8 M9 V9,-display_option {Layers/$(layer) false}) $@" \
 	| QT_QPA_PLATFORM=offscreen openroad -no_splash > build/$(1)/image_routed.log 2>&1
 @test -s $@ || { tail -n 20 build/$(1)/image_routed.log; exit 1; }
 endef

@@ -252,6 +252,33 @@ without macros. Each run has a record below the table.
      - 0 edges
      - 0
      - 12,489
+   * - top_route_37
+     - alnair_lsu
+     - global route, M8 and M9 straps 2 um apart
+     - -54.8
+     - -119.0
+     - +1.8
+     - 0 edges
+     - n/a
+     - 12,409
+   * - top_route_39
+     - alnair_lsu
+     - GDS, setup sizing on global routes, hold margin 10 ps
+     - +11.8
+     - 0
+     - +9.2
+     - 0 edges
+     - 0
+     - 12,772
+   * - top_signoff_whole_3
+     - alnair_lsu
+     - sign-off, SIGNOFF PASS
+     - +31.7
+     - 0
+     - +6.7
+     - n/a
+     - 0
+     - 12,772
 
 Records
 -------
@@ -288,5 +315,8 @@ Records
   on its rtl, crossings and IR-drop failures, and their fixes.
 - ``top_signoff_whole_2.rst``: the top's whole sign-off run on the second
   set of M7 pairs.
-- ``top_ir_drop.rst``: the top's IR drop fed over its M9 straps and, as a
-  trial, from the specification's bumps.
+- ``top_ir_drop.rst``: the top's IR drop fed over its M9 straps, then from
+  the specification's bumps, and the denser M8 and M9 mesh that meets it.
+- ``top_route_4.rst``: the top rebuilt on the denser mesh, setup sizing on
+  global routes and the ECO's hold margin.
+- ``top_signoff_whole_3.rst``: the top's whole sign-off run, which passed.

@@ -2,15 +2,16 @@ Static IR drop of the top
 =========================
 
 Sign-off's ir check feeds each supply over its block pins on their highest
-layer, unless the configuration gives feed points (power.sources). The
-top's configuration gives none, so its whole sign-off runs feed VDD and VSS
-over their 43 M9 supply-pin straps along their full height. The
-specification models the supply as bumps on a 50 um pitch instead, each
-feeding the net at the points where the M9 straps pass under its 16 um
-pad. That model was run as a trial of the ir check alone on the same GDS,
-with the sources lines that ``python3 scripts/bump_sources.py
-build/alnair_lsu/6_final.def`` prints added to a copy of the configuration
-(``signoff run COPY --only ir``). The copy is not kept.
+layer, unless the configuration gives feed points (power.sources). Until
+commit ed60998 the top's configuration gave none, so its whole sign-off
+runs fed VDD and VSS over their 43 M9 supply-pin straps along their full
+height. The specification models the supply as bumps on a 50 um pitch
+instead, each feeding the net at the points where the M9 straps pass under
+its 16 um pad. That model was first run as a trial of the ir check alone
+on the same GDS, with the sources lines that ``python3
+scripts/bump_sources.py build/alnair_lsu/6_final.def`` printed added to a
+copy of the configuration (``signoff run COPY --only ir``). Those copies
+are not kept. Since commit ed60998 the lines are in the configuration.
 
 .. list-table::
    :header-rows: 1
@@ -39,22 +40,41 @@ build/alnair_lsu/6_final.def`` prints added to a copy of the configuration
    * - ir_bumps2
      - two sets of M7 pairs
      - bumps in columns 50 um apart from 8 um inside the east edge, VDD at
-       y = 25 to 175 um and VSS 25 um above each, 882 points (the script as
-       committed)
+       y = 25 to 175 um and VSS 25 um above each, 882 points
      - 2.462%, 17.2 mV in u_slice3
      - 2.9143%, 20.4 mV in u_slice3
+   * - top_signoff_whole_3 (ir item)
+     - M8 and M9 straps 2 um wide, 1 um apart (commit ed60998)
+     - bumps in columns 50 um apart from 8 um inside the east edge, four
+       rows of each net centred on the die, every M9 strap under a pad,
+       1,152 points (VDD) and 1,188 (VSS), in the configuration
+     - 1.26%, 8.79 mV in u_slice3
+     - 1.21%, 8.50 mV in u_slice3
 
 The limit is 1.5% at the top. The first bump grid put no VSS bump within
 40 um of the register files, which the specification places a bump pair
-over, and the committed script anchors its columns at the east edge for
-that reason. With a pair over the register files the worst points move
-to the slices, whose 26.45 mW each come up through the M8 and M9 mesh
-(1.6 um straps every 16.2 um) from bumps up to 35 um away. The strip's
-cells see about 1% in the same trial.
+over, and the script anchors its columns at the east edge for that reason.
+With a pair over the register files the worst points moved to the slices,
+whose 26.45 mW each came up through the M8 and M9 mesh (1.6 um straps every
+16.2 um) from bumps up to 35 um away.
 
-So the top meets the drop limit only when it is fed over its whole M9
-straps, which is the sign-off run's default, and misses it by about a
-factor of two under the specification's bump model. The mesh needs wider
-or denser M8 and M9 straps over the slices before the bump model can be
-put into the configuration. That was not tried here, and the item stays
-open (signoff/pending, top_ir_bumps).
+Fix
+---
+
+M8 and M9 carry no signals at the top, so both are now as dense as the
+kit's rules allow: straps 2 um wide (the maximum width) and 1 um apart, a
+VDD and VSS pair every 6 um. Each net then has a third of each layer in
+place of a tenth. A 16 um pad now covers two or three straps of its net,
+and the script feeds every one of them. It also centres the rows of bumps
+on the die's height, so that VSS has four rows as VDD does. At 50 um the
+old rows put the fourth VSS row at y = 200 um, outside the 198.7 um die.
+
+The sources lines are in signoff/alnair_lsu.toml, so the whole run
+top_signoff_whole_3 judged the bump model: 1.26% (VDD) and 1.21% (VSS),
+both in slice 3, against 1.5%. ``make bump-sources`` fails where the
+committed lines differ from what the script makes of the final DEF. It
+was seen to fail on the DEF of the old mesh, where no strap lay under a
+bump.
+
+Not judged here: current density, which sign-off leaves to ir/NET.current.csv
+and which the project does not check.
