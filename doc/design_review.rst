@@ -247,16 +247,16 @@ case names are the bench's.
        grants sits in the middle of the strip (run record top_placement).
        After the clock tree, on placement parasitics at SS with the grade,
        the lane registers meet with 68.0 ps and the grant loop back to the
-       requesters with 30.7 ps (run top_route_15). On the routed top, in
-       flat timing at SS with the grade (make flat-timing, on the top's own
-       extraction of run top_route_36 and the slice's sign-off parasitics),
-       the stage from the requester registers to the crossbar lane registers
-       meets with 174.6 ps, the response stage 6 to 7 with 257.5 ps and the
-       cross-slice cancel with 181.1 ps. The grant loop was not reported by
-       name there; the flat worst setup slack of the whole design is
-       +29.3 ps.
+       requesters with 30.7 ps (run top_route_15). On the signed-off top,
+       in flat timing at SS with the grade (make own-checks, on the
+       parasitics of the sign-off runs top_signoff_whole_3 and
+       slice_signoff_whole_4), the stage from the requester registers to
+       the crossbar lane registers meets with 170.1 ps, the response stage
+       6 to 7 with 265.5 ps and the cross-slice cancel with 90.4 ps. The
+       grant loop was not reported by name there; the flat worst setup
+       slack of the whole design is +36.6 ps.
      - Flat timing of the routed top, which reports this stage by name
-       (own check flat-timing); not yet run, since the top is not routed.
+       (own check flat-timing).
 
 Review of the protocol change
 -----------------------------

@@ -546,10 +546,13 @@ The slice has M1 and M2 rails, M5 straps every 2.7 um and M6 straps every
 the two SRAMs of a bank got a single M5 strap, and the short rails there
 dropped 0.59% (run record slice_signoff_whole_1); at 2.7 um each channel has
 four. The SRAMs' supply pins are M4 straps, which the M5 straps cross. The top
-has an M8 and M9 mesh that drops through M7 onto the slice straps. In the
-strip and at both ends, the top's rails are joined to the mesh by vertical
-straps on M5 and M7, so that no horizontal strap takes M4 or M6 tracks from
-the buses.
+has an M8 and M9 mesh that drops through M7 onto the slice straps. Its
+straps are 2 um wide and 1 um apart on both layers, the widest the kit
+allows, since M8 and M9 carry no signals. In the strip and at both ends,
+the top's rails are fed from thin vertical M3 straps, which climb to M6
+straps every 5.4 um, and vertical M7 pairs join the M6 straps to the mesh.
+An M3 strap reaches each rail with one via and takes no M4 track from the
+buses.
 
 The top is fed from bumps on a 50 um pitch, which stand for the SoC grid
 above. Each bump is modelled as the points where the M9 straps pass under its
