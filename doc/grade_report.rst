@@ -23,38 +23,38 @@ flat column counts the top's tree and four copies of the slice's.
    * - Setup slack at SS, functional (ps)
      - >= 0
      - 23.6
-     - not run
-     - not run
+     - 32.2
+     - 36.6 (estimate)
    * - Hold slack at FF, functional (ps)
      - >= 0
      - 6.5
-     - not run
-     - not run
+     - 6.7 (estimate)
+     - 1.6
    * - Hold slack at FF, scan shift (ps)
      - >= 0
      - 4.9
-     - not run
-     - not run
+     - 13.8
+     - 1.6
    * - Worst data transition at SS (ps)
      - <= 90
      - 74.6
-     - not run
-     - not run
+     - 85.0
+     - 85.0
    * - Worst clock transition at SS (ps)
      - <= 60
      - 58.2
-     - not run
-     - not run
+     - 55.7
+     - 58.2
    * - Worst fanout
      - <= 24
      - 23
-     - not run
-     - not run
+     - 24
+     - 24
    * - Clock wire above the final stage on its layers (%)
      - >= 90
      - 97.3
-     - not run
-     - not run
+     - 97.2
+     - 97.2
 
 .. list-table:: Runs
    :header-rows: 1
@@ -64,11 +64,8 @@ flat column counts the top's tree and four copies of the slice's.
    * - lsu_slice
      - sign-off run build/signoff/lsu_slice (netlist build/signoff/lsu_slice/layout/final.v, sha256 0f52ad7e0974)
    * - alnair_lsu
-     - not run
+     - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 0155f189e71c)
    * - Flat
-     - not run
+     - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 0155f189e71c), slices from sign-off run build/signoff/lsu_slice
    * - Scripts
-     - commit ff84aca34e96 with local changes
-
-14 figures were not run, because their timing session or layout did not
-finish. They stand as not run above.
+     - commit 35018af19ff7

@@ -320,3 +320,4 @@ Records
 - ``top_route_4.rst``: the top rebuilt on the denser mesh, setup sizing on
   global routes and the ECO's hold margin.
 - ``top_signoff_whole_3.rst``: the top's whole sign-off run, which passed.
+- ``own_checks_1.rst``: the project's own checks on both signed-off levels.
