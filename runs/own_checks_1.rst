@@ -36,8 +36,8 @@ and every control output was known in all 500 cycles after reset.
 The flat hold slack of 1.6 ps is on a response bus register fed from slice
 0, the same class of path that had 1.3 ps before the ECO's hold margin was
 raised. Sign-off times the top against the slice's views and reads 6.7 ps
-there, so flat timing is the tighter of the two, as the slice's views leave
-out the spread of the slice's own clock tree.
+there, so flat timing is the tighter of the two. The 5.1 ps between them
+was not traced to its parts.
 
 Not run here: ``make signoff``, which rebuilds both levels from a clean
 checkout before these checks.
