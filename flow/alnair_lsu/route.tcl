@@ -67,11 +67,12 @@ estimate_parasitics -global_routing
 # placement's estimates, and a change to the M8 and M9 mesh alone moved the
 # worst setup on global routes from +3.5 to -54.8 ps (csr_wdata to slice 3).
 # Failing paths are therefore resized and given faster cells here, with no
-# cell added or moved, so that the route keeps its room.
+# buffer or clone added, so that the route keeps its room.
 if {[lindex [scene_slack func_slow max] 0] < 0} {
     global_route -start_incremental
-    repair_timing -setup -setup_margin 5 -few_cells -skip_buffering -skip_gate_cloning \
-        -skip_remap -skip_cell_moves
+    set setup_repair_options [list -setup -setup_margin 5 -skip_buffering -skip_gate_cloning]
+    run_hook route_setup_repair
+    repair_timing {*}$setup_repair_options
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
