@@ -97,6 +97,10 @@ if via_shapes == 0:
     sys.stderr.write("stream: the design has no via shapes; check the LEF paths\n")
     sys.exit(1)
 
-layout.write(out)
+# The GDS carries no dates, so that a stream of the same layout gives the
+# same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print("stream: %s with %d instances, %d V2 cuts, written to %s"
       % (design, top.child_instances(), via_shapes, out))
