@@ -321,3 +321,5 @@ Records
   global routes and the ECO's hold margin.
 - ``top_signoff_whole_3.rst``: the top's whole sign-off run, which passed.
 - ``own_checks_1.rst``: the project's own checks on both signed-off levels.
+- ``slice_signoff_whole_5.rst``: the slice signed off again on the GDS
+  streamed without dates, and its three surviving mutants.
