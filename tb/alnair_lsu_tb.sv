@@ -1322,6 +1322,36 @@ module alnair_lsu_tb;
     end
     case_end();
 
+    // Every queue of every slice gets a push and a pop in lane B, beside an
+    // op to the next queue in lane A. The prime fixes which of slots 0 and 1
+    // takes lane A, and the two slots swap queues, so each queue sees lane B
+    // in one of the two orders. Queue 28 serves the prime and is left out.
+    case_begin("lane_b_every_queue");
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      queues.delete();
+      for (int local_queue = 0; local_queue < QUEUES_PER_SLICE; local_queue++) begin
+        if (local_queue == 28)
+          continue;
+        queue_b = queue_of(slice, local_queue);
+        queue_a = queue_of(slice, (local_queue + 1) % QUEUES_PER_SLICE == 28 ? 29 : (local_queue + 1) % QUEUES_PER_SLICE);
+        queues.push_back(queue_b);
+        for (int order = 0; order < 2; order++) begin
+          prime_slice(slice, 0);
+          tr.push(order, queue_a);
+          tr.push(1 - order, queue_b);
+          settle();
+        end
+        for (int order = 0; order < 2; order++) begin
+          prime_slice(slice, 0);
+          tr.pop(order, queue_a);
+          tr.pop(1 - order, queue_b);
+          settle();
+        end
+      end
+      drain(queues);
+    end
+    case_end();
+
     // Two pops in one cycle
     case_begin("same_queue_two_pops");
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
@@ -2936,10 +2966,8 @@ module alnair_lsu_tb;
       expect_engine_registers(engine, "engine after reset");
       cfg_expect(engine_address(engine, 12), '0, "ENGINE_STATUS after reset");
     end
-    for (int index = 0; index < 12; index++) begin
-      queue = index < 4 ? index : (index < 8 ? NUM_QUEUES - 12 + index : 4 * index + index % 4);
+    for (queue = 0; queue < NUM_QUEUES; queue++)
       expect_queue_registers(queue, "queue after reset");
-    end
     case_end();
 
     case_begin("register_read_write");
