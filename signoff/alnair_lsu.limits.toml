@@ -86,3 +86,14 @@ min = 5.0
 [[goal]]
 figure = "bench_pop_latency_cycles"
 max = 7.0
+
+# Frozen outline: 695.520 x 198.720 um, four slices in a row under the strip.
+[[goal]]
+figure = "die_area_um2"
+max = 138300
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 3.4
+max = 3.6

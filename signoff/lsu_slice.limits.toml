@@ -27,3 +27,14 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# Frozen outline: 110.160 x 92.880 um at 54% placement utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 10240
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.15
+max = 1.25
