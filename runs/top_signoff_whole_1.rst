@@ -37,9 +37,9 @@ Causes and fixes
 
 - rtl. The failing registers are the slot ports' age matrix, which stores
   only older_than[i][j] for i < j, and the entry, issue and response
-  registers behind it. eqcheck proves the synthesized top equal to the RTL
-  with registers free and the slice as a box, in 12 s (``make equiv-top``,
-  new; a netlist with AND gates turned into OR gates fails it), and
+  registers behind it. The equivalence proof shows the synthesized top equal
+  to the RTL with registers free and the slice as a box, in 12 s (``make
+  equiv-top``, new; a netlist with AND gates turned into OR gates fails it), and
   sign-off's equiv check passed on the final netlist against the
   synthesized one. The four slot ports are listed under [[retimed]] with
   that reason, and a run of the rtl check alone then passed (6 of 6 items).
