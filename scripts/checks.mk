@@ -121,7 +121,36 @@ $(TIMING_DIR)/level.stamp: FORCE
 	@$(call run_sessions,$(LEVEL_SESSIONS))
 	@touch $@
 
+# FLAT PARASITICS
+# The flat sessions read one SPEF a corner, stitched from the top's SPEF and
+# four copies of the slice's. Read apart, with read_spef -path, a net that
+# crosses a slice's edge keeps only the half read last, the top's, and a
+# driver inside the slice then sees no wire at all. A corner's file is made
+# again only when the sum of its inputs and the stitcher changes.
+FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_SPEF_LOGS := $(TIMING_DIR)/flat_spef_slow.log $(TIMING_DIR)/flat_spef_fast.log
+
+# $(call flat_spef,CORNER,CODE)
+define flat_spef
+spef=$(TIMING_DIR)/flat_spef_$(1).spef; log=$(TIMING_DIR)/flat_spef_$(1).log; \
+set -- $$(printf '%s\n' 'source scripts/timing_common.tcl' \
+	'foreach {level item} {alnair_lsu spef_$(1) lsu_slice spef_$(1) lsu_slice netlist} {puts [dict get [level_sources $$level] $$item]}' | tclsh); \
+if [ $$# != 3 ]; then \
+	echo "FAIL flat SPEF $(2): cannot find the sources" > $$log; echo 1 > $$log.status; \
+elif sum=$$(cat "$$@" scripts/flat_spef.py 2>/dev/null | sha256sum) && [ -s $$spef ] && \
+		[ "$$sum" = "$$(cat $$spef.sum 2>/dev/null)" ]; then \
+	echo "ok   flat SPEF $(2): $$spef is current for $$1 and $$2" > $$log; echo 0 > $$log.status; \
+else \
+	rm -f $$spef $$spef.sum; \
+	$(call run_step,$$log,python3 scripts/flat_spef.py --top $$1 --slice $$2 --slice-netlist $$3 \
+		--instances $(FLAT_SLICES) --output $$spef --label "flat SPEF $(2)"); \
+	if [ "$$(cat $$log.status)" = 0 ]; then echo "$$sum" > $$spef.sum; fi; \
+fi
+endef
+
 $(TIMING_DIR)/flat.stamp: FORCE
+	@mkdir -p $(TIMING_DIR)
+	@($(call flat_spef,slow,SS)) & ($(call flat_spef,fast,FF)) & wait
 	@$(call run_sessions,$(FLAT_SESSIONS))
 	@touch $@
 
@@ -142,7 +171,7 @@ $(LAYOUT_DIR)/layout.stamp: FORCE
 # SS and FF under the grade, with the clock tree and the named paths that
 # cross the hierarchy.
 flat-timing: $(TIMING_DIR)/flat.stamp
-	@$(call check_verdict,flat-timing,$(call session_logs,$(FLAT_SESSIONS)))
+	@$(call check_verdict,flat-timing,$(FLAT_SPEF_LOGS) $(call session_logs,$(FLAT_SESSIONS)))
 
 # TARGETS
 targets: $(LAYOUT_DIR)/layout.stamp $(TIMING_DIR)/level.stamp $(TIMING_DIR)/flat.stamp
@@ -176,14 +205,20 @@ own-checks:
 # SIGN-OFF ORDER
 # make signoff rebuilds both levels to GDS, the slice first because the top
 # reads its views and layout, then runs the sign-off command whole on the
-# slice and on the top, one at a time, then the own checks, which read both
-# runs' reports. Every step runs even after a failure, and the target fails
-# if any step failed.
+# slice and on the top, one at a time, with their figures written to
+# runs/signoff.csv, then the own checks, which read both runs' reports, and
+# the bump model's check. The top's run is held to 8 jobs, since its tools
+# take most of the memory. Every step runs even after a failure, and the
+# target fails if any step failed.
+SIGNOFF_RECORD := --record
+SIGNOFF_TOP_JOBS := 8
+
 signoff:
 	@status=0; \
 	$(CHECK_MAKE) slice-gds slice-views || status=1; \
 	$(CHECK_MAKE) top-gds || status=1; \
-	signoff run signoff/lsu_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/alnair_lsu.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/lsu_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/alnair_lsu.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(CHECK_MAKE) own-checks || status=1; \
+	$(CHECK_MAKE) bump-sources || status=1; \
 	exit $$status

@@ -15,7 +15,6 @@ read_cell_libraries $corner
 if {$scope eq "flat"} {
     set slice [level_sources lsu_slice]
     need_file [dict get $slice netlist]
-    need_file [dict get $slice spef_$corner]
     read_verilog [dict get $slice netlist]
 } elseif {$level eq "alnair_lsu"} {
     need_file build/lsu_slice/lsu_slice_$corner.lib
@@ -25,18 +24,23 @@ read_verilog [dict get $sources netlist]
 link_design $level
 
 # PARASITICS
+# A flat session reads its corner's SPEF stitched from the top's and the
+# four slices' (see checks.mk), with the nets that cross a slice's edge
+# joined at the slice pins. The constraints measure the clock arrivals, so
+# the parasitics come before them too.
 if {$scope eq "flat"} {
     set slices [lsort [lmap cell [get_cells u_slice*] {get_full_name $cell}]]
     if {[llength $slices] != 4} {
         puts "FAIL $session: [llength $slices] slice instances, not 4"
         exit 1
     }
-    foreach name $slices {
-        read_spef -path $name [dict get $slice spef_$corner]
-    }
+    set parasitics [file join [file dirname $results] flat_spef_$corner.spef]
+    need_file $parasitics
+} else {
+    set parasitics [dict get $sources spef_$corner]
 }
-read_spef [dict get $sources spef_$corner]
-read_mode_constraints $level $mode $corner [dict get $sources spef_$corner]
+read_spef $parasitics
+read_mode_constraints $level $mode $corner $parasitics
 
 set channel [open $results.new w]
 record $channel run [dict get $sources run]
@@ -44,6 +48,7 @@ if {$scope eq "flat"} {
     record $channel slice_run [dict get $slice run]
 }
 record $channel netlist [dict get $sources netlist]
+record $channel parasitics $parasitics
 
 # SLACK
 # Setup at SS and hold at FF, as the grade derates them.
@@ -111,12 +116,16 @@ if {$corner eq "slow" && $mode eq "func"} {
 # squash pins of the others to their flops (the top wires no slice's
 # resolutions to its own squash pins), and the two stages that cross the
 # strip: slot input register to crossbar lane register (edge 0 to 1), and
-# strip response register to slot output register (edge 6 to 7).
+# strip response register to slot output register (edge 6 to 7). The
+# register bus to slice 3 and the cancel from slice 1 to slice 3 are the
+# longest nets of the die, whose slack moved with placement.
 if {$scope eq "flat" && $corner eq "slow" && $mode eq "func"} {
     set groups [list \
         "cross-slice cancel" -through [get_pins -quiet u_slice*/res_*] -through [get_pins -quiet u_slice*/squash_*] \
         "stage 0 to 1" -from [get_cells -quiet {u_slot*.issue_*}] -to [get_cells -quiet {u_xbar_request.lane_*}] \
-        "stage 6 to 7" -from [get_cells -quiet {u_xbar_response.g_half*.bus_*}] -to [get_cells -quiet {u_slot*.rsp_*}]]
+        "stage 6 to 7" -from [get_cells -quiet {u_xbar_response.g_half*.bus_*}] -to [get_cells -quiet {u_slot*.rsp_*}] \
+        "register bus to slice 3" -from [get_cells -quiet {u_top_registers.*}] -through [get_pins -quiet u_slice3/csr_*] \
+        "cancel from slice 1 to slice 3" -through [get_pins -quiet u_slice1/res_*] -through [get_pins -quiet u_slice3/squash_*]]
     set stages {}
     foreach {name first start second end} $groups {
         if {![llength $start] || ![llength $end]} {
