@@ -142,6 +142,9 @@ build/lsu_slice/placed/lsu_slice_%.lib: build/lsu_slice/abstract.inputs
 
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/integration.mk
+include flow/handoff.mk
+include scripts/mutants.mk
 
 .PRECIOUS: build/%/synth.inputs build/%/1_floorplan.inputs build/%/2_pdn.inputs \
 	build/%/3_place.inputs build/%/4_detail.inputs build/lsu_slice/abstract.inputs \

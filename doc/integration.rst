@@ -3,172 +3,374 @@ Alnair-LSU integration notes
 
 Alnair-LSU is delivered as one hard block, ``alnair_lsu``, for one DSP core.
 It contains four copies of the hardened partition ``lsu_slice`` (u_slice0 to
-u_slice3) and the top logic around them. The function of every port and
-register is given in the interface specification, and the design and its
-budgets in the specification.
+u_slice3), the top logic around them and 20 SRAM macros. The function of
+every port and register is given in the interface specification, and the
+design and its budgets in the specification. These notes describe the routed
+block as the chip sees it.
+
+Every figure names the run that made it, and runs/ keeps the record of each
+run. The figures come from the top's whole sign-off run top_signoff_whole_3,
+the slice's sign-off runs, and the project's own checks on both signed-off
+levels (own_checks_1).
 
 Block outline
 -------------
 
-The block is a landscape rectangle of about 620 x 180 um (3.4:1). Wide
-interfaces are on the north edge in the DSP core's pin order, and narrow
-signals on the west edge. Signals use M1 to M7, and M8 and M9 carry the
-supplies. The outline becomes final with the first routed layout, and the LEF
-view is the reference for it.
+The die is 695.520 x 198.720 um (138,214 um2, 3.50:1), with the core 1.08 um
+inside each edge. The four slices, 110.160 x 92.880 um each, stand in a row
+along the south edge at x = 44.352, 165.312, 286.272 and 407.232 um, with
+channels of 10.8 um between them. The strip above them holds the crossbar and
+the slot ports. The register port takes the west end, and the stream engines
+with the four fakeregfile_128x64 take the east end, in one column against the
+east edge (x = 686.070 um).
 
-.. list-table:: Pin sides
-   :header-rows: 1
+Pins
+----
 
-   * - Side
-     - Pins, west to east or south to north
-   * - North
-     - slot0 to slot3 (request, then response, bits ascending), then fab_in
-       and fab_out, about 1,350 pins
-   * - West
-     - clk_core, clk_cfg, rst_core_n, rst_cfg_n, cfg_*, scan_en, scan_in,
-       scan_out
+The wide interfaces are on the north edge in the DSP core's order: slot0 to
+slot3 west to east, then fab_in and fab_out, bits ascending. Each slot's pins
+are spread over its own slice, and the fabric's pins over the east end. The
+clocks, resets, register port and scan are on the west edge. The supplies
+have no edge pins, because their pins are the M9 straps of the mesh
+(Supplies and IR drop below).
 
-Top ports and budgets
----------------------
+The tables below are generated from the routed DEF and the func constraints
+(``make integration-pins`` fails when they are out of date). Order counts
+from 1 along each side, west to east on the north edge and south to north on
+the west edge, and a position is the pin's centre along its side. Bits of a
+bus that stand next to each other share a row.
 
-Budgets count from the mean clock arrival at the block's registers. An input
+Budgets count from the mean clock arrival at the block's registers, except
+where a row says that it counts from the clock edge at the pin. An input
 budget is the part of the cycle that the logic outside may use before the
-pin, and an output budget the part it may use after the pin. Every port is
-timed with a BUFx2_ASAP7_75t_R driver and a 10 fF load. Minimum delays are 0,
-so the block holds its own hold margin at every port.
+pin, and an output budget the part that it may use after the pin. Every port
+is timed with a BUFx2_ASAP7_75t_R driver and a 10 fF load, and every minimum
+delay is 0, so the block holds its own hold margin at each port. In scan
+shift, every port has 4,000 ps (40% of the 10 ns shift period) against its
+own clock.
 
-.. list-table:: Top ports
-   :header-rows: 1
-
-   * - Group
-     - Ports
-     - Width
-     - Clock
-     - Outside budget
-   * - Slot N request (N = 0 to 3)
-     - slotN_req_valid, _ready, _op[1:0], _queue[6:0], _data[127:0]
-     - 139
-     - clk_core
-     - 500 ps in and out
-   * - Slot N response
-     - slotN_rsp_valid, _ready, _hit, _data[127:0]
-     - 131
-     - clk_core
-     - 500 ps in and out
-   * - Fabric in
-     - fab_in_tvalid, _tready, _tdata[127:0], _tdest[1:0], _tlast
-     - 133
-     - clk_core
-     - 625 ps in and out
-   * - Fabric out
-     - fab_out_tvalid, _tready, _tdata[127:0], _tdest[1:0], _tlast
-     - 133
-     - clk_core
-     - 625 ps in and out
-   * - Register port
-     - cfg_req, cfg_write, cfg_addr[15:0], cfg_wdata[31:0], cfg_ack,
-       cfg_rdata[31:0]
-     - 83
-     - clk_cfg
-     - 5 ns in and out
-   * - Clocks and resets
-     - clk_core, clk_cfg, rst_core_n, rst_cfg_n
-     - 4
-     - own
-     - resets are synchronized inside
-   * - Scan
-     - scan_en, scan_in[28:0], scan_out[28:0]
-     - 59
-     - both
-     - 40% of the 10 ns shift period
-
-The queue number is 7 bits at the planned 32 queues a slice. It follows
-QUEUES_PER_SLICE, which is fixed after the first synthesis, and the LEF and
-netlist views carry the final width.
+.. include:: integration_pins.rst
 
 Clocks
 ------
 
-clk_core runs at 1.25 ns and clk_cfg at 10 ns, and the two are asynchronous.
-Both enter on the west edge. Insertion delay inside the block is at most
-600 ps, and the Liberty views carry the actual latency for the SoC's clock
-balancing. In scan shift both clocks run at 10 ns. The block has no divided
-or generated clocks.
+clk_core and clk_cfg are asynchronous to each other. The block has no
+divided or generated clocks. The chip must deliver them as follows.
+
+.. list-table:: Clocks at the pins
+   :header-rows: 1
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Uncertainty, setup and hold
+     - Transition at the pin, SS and FF
+   * - clk_core
+     - 1,250 ps
+     - 10,000 ps
+     - 40 ps, 10 ps
+     - 26.0 ps, 13.0 ps
+   * - clk_cfg
+     - 10,000 ps
+     - 10,000 ps
+     - 40 ps, 10 ps
+     - 29.6 ps, 14.6 ps
+
+The constraints set no clock transition. They drive each clock pin from a
+BUFx2_ASAP7_75t_R, and the transitions in the table are what that driver gave
+at the pin in the timing reports of top_signoff_whole_3. A slower edge at the
+pin adds to the insertion delay below, which no run has covered.
+
+Because the port budgets count from the mean arrival at the block's
+registers, the chip keeps them when it balances its own registers to that
+arrival. At SS it must therefore deliver clk_core about 469 ps ahead of the
+edge that its own registers at the slot and fabric ports see. The Liberty
+views carry the latency for this balancing.
+
+.. list-table:: Insertion delay and skew inside the block
+   :header-rows: 1
+
+   * - Figure
+     - clk_core
+     - clk_cfg
+     - Run
+   * - Mean arrival at the top's registers, at SS, TT and FF
+     - 469.0, 347.7, 292.1 ps
+     - 117.5, 81.6, 64.9 ps
+     - top_signoff_whole_3
+   * - Port registers off the mean arrival, at SS (worst)
+     - 19.0 ps over 7,276 registers
+     - 1.8 ps over 83 registers
+     - top_signoff_whole_3
+   * - Skew among the top's registers
+     - 37.0 ps
+     -
+     - top_signoff_whole_3
+   * - Insertion delay and skew over every flop, flat through the slices, at SS
+     - 535.3 ps, 69.5 ps over 25,392 flops
+     -
+     - own_checks_1
+   * - Insertion delay and skew inside a slice, from its clock pin
+     - 182.3 ps, 37.0 ps
+     -
+     - slice_signoff_whole_3
+
+The specification's limits are 600 ps of insertion delay from the clk_core
+pin and 100 ps of skew through the hierarchy.
 
 Resets
 ------
 
-rst_core_n and rst_cfg_n are active low and may change at any time. Each is
+rst_core_n and rst_cfg_n are active low and asynchronous at the pins. Each is
 synchronized by two flops of its own clock inside the block, and the logic
-then resets synchronously. The clocks must therefore run while a reset is
-asserted. A reset pulse must span at least three rising edges of each clock
-(30 ns covers both), because each reset also reaches the register port's half
-in the other domain.
+then resets synchronously, so both clocks must run while a reset is low.
 
-The two resets may be applied alone. rst_core_n alone also holds the
-register port in reset, and rst_cfg_n alone leaves queues, engines and
-traffic untouched. The interface specification gives the full effect of
-each, and what the ports do during and after it.
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum width
+     - Effect when asserted alone
+   * - rst_core_n
+     - Three clk_cfg cycles (30 ns), with both clocks running
+     - All core state returns to its reset value. Every queue takes its reset
+       configuration and is empty, engines are disabled, op windows and
+       fabric buffers are empty, and DROPPED_PUSHES is 0. Ops and lines in
+       flight are lost. The register port is held in reset too, and cfg_ack
+       stays low until the core half is out of reset.
+   * - rst_cfg_n
+     - Three clk_cfg cycles (30 ns), with both clocks running
+     - Only the register port is reset, both halves of its crossing. Queues,
+       engines and the traffic on the slot and fabric ports are not affected.
+
+Each reset must be this long because it also reaches the register port's
+half in the other clock domain. While a domain is in reset, none of its
+ports accepts a transfer, and ready rises within three cycles of the pin's
+release. A register access pending at either reset is dropped, although a
+write may already have taken effect. If cfg_req is still high once both
+halves are out of reset, the access starts again and is acknowledged once.
+The interface specification gives the full effect of each reset in its
+section Resets of one domain.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply pair, VDD and VSS, at 0.7 V. Their pins are the M9
+straps of an M8 and M9 mesh that covers the whole die. M8 and M9 carry no
+signals.
+
+.. list-table:: M8 and M9 mesh
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Straps
+     - VDD
+     - VSS
+   * - M9
+     - vertical
+     - 2 um wide, 1 um apart, a VDD and VSS pair every 6 um
+     - 115, x = 6.08 to 690.08 um
+     - 116, x = 3.08 to 693.08 um
+   * - M8
+     - horizontal
+     - 2 um wide, 1 um apart, a VDD and VSS pair every 6 um
+     - 32, y = 6.08 to 192.08 um
+     - 33, y = 3.08 to 195.08 um
+
+The M9 straps run from y = 1.071 to 197.649 um. Below the mesh, two sets of
+M7 pairs every 10.8 um drop onto the M6 straps of the strip and onto the
+slices' M6 supply pins.
+
+The IR figures assume bumps on a 50 um pitch over the block, which stand for
+the chip's grid above. The bumps stand in 14 columns 50 um apart, from
+x = 687.52 um (8 um inside the east edge, so that a pair sits over the
+register files) to x = 37.52 um. In each column VDD and VSS bumps alternate
+25 um apart, centred on the die's height, so each net has a 50 x 50 um grid
+of 56 bumps. A bump's pad is 16 um square, and it feeds its net at points
+every 2 um along each M9 strap of that net under the pad.
+
+.. list-table:: Bumps assumed by the IR figures
+   :header-rows: 1
+
+   * - Net
+     - Rows, y (um)
+     - Columns, x (um)
+     - Bumps
+     - Feed points
+   * - VDD
+     - 11.86, 61.86, 111.86, 161.86
+     - 37.52 to 687.52, every 50
+     - 56
+     - 1,152
+   * - VSS
+     - 36.86, 86.86, 136.86, 186.86
+     - 37.52 to 687.52, every 50
+     - 56
+     - 1,188
+
+These feed points are those of the top's sign-off configuration in
+top_signoff_whole_3, and ``make bump-sources`` holds them to the final DEF.
+The chip's bumps must sit at these points or closer together, or the IR
+check must be run again on the chip's own feed points.
+
+.. list-table:: Static IR drop per rail (2% of 0.7 V in all)
+   :header-rows: 1
+
+   * - Level
+     - Drop
+     - Run
+   * - Top, on the bump model
+     - 1.256% (8.79 mV) on VDD and 1.21% (8.50 mV) on VSS, both in u_slice3
+     - top_signoff_whole_3
+   * - Slice, on its M6 pins
+     - 0.236% (1.65 mV), the worse rail
+     - slice_signoff_whole_3
+   * - Block, summed
+     - 1.49%
+     - own_checks_1
+   * - Left to the chip's grid above the bumps
+     - 0.51% (3.6 mV)
+     - 2% less own_checks_1
+
+The share left to the chip holds on both rails, since VSS drops less than
+VDD at the top. The drops rest on the specification's estimated macro powers
+(3.5 mW for each fakeram_256x64 and 2.5 mW for each fakeregfile_128x64) and
+on the activity of the testbench's workload, 177.5 mW in all
+(top_signoff_whole_3), so they are estimates.
+
+Keep-outs over the block
+------------------------
+
+The block occupies every layer from M1 to M9 over its whole outline. Signals
+use M1 to M7 (top_signoff_whole_3 found no net above M7), the block's own
+grid uses M1 to M7, and the supply mesh fills M8 and M9. The chip must
+therefore place and route nothing over the outline on M1 to M9. Above M9
+only the bumps and their connection to the M9 straps may be placed.
+
+The signal pins sit on the die's edge, with the shapes below, and the chip
+reaches them from outside the outline on the pin's own layer. On the north
+edge the slot pins stand 0.384 and 0.432 um apart in turn, and the fabric
+pins about 0.66 um apart.
+
+.. list-table:: Pin shapes
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Shape (um)
+   * - North
+     - M5
+     - 0.024 wide, 0.084 deep
+   * - West
+     - M4
+     - 0.084 deep, 0.024 high
+   * - West
+     - M6
+     - 0.069 deep, 0.032 high
 
 Scan
 ----
 
-Full scan is inserted in the layout, with every flop on a chain and the
-clock gates opened by scan_en. Each chain holds one clock domain and at most
-about 1,000 flops. scan_en must be held low in functional mode, and scan_in
-may then take any value.
+Full scan is inserted in the layout, and the clock gates pass the clock
+while scan_en is high. Every one of the 25,484 flops is a scan flop on
+exactly one chain, and every scan enable comes from scan_en (own_checks_1).
+scan_en must be held low in functional mode, where the constraints hold it
+at 0, and scan_in may then take any value. In shift mode scan_en is high,
+both clocks run at 10 ns and both reset pins stay released. A scan output
+shows the last flop of its chain in every mode, and only a tester in shift
+mode may sample it. On an inverting chain a bit leaves scan_out inverted.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains (own_checks_1)
    :header-rows: 1
 
-   * - Bits
+   * - scan_in and scan_out bits
      - Chains
      - Clock
-   * - 15 to 0
+     - Flops
+     - Inverting
+   * - 0 to 14, even
      - slice k on bits 4k to 4k + 3
      - clk_core
-   * - 25 to 16
+     - 885
+     - yes
+   * - 1 to 15, odd
+     - slice k on bits 4k to 4k + 3
+     - clk_core
+     - 886
+     - no
+   * - 16, 17, 19, 20, 22, 23, 25, 26
      - top logic
      - clk_core
-   * - 26
+     - 935
+     - yes
+   * - 18, 21, 24, 27
+     - top logic
+     - clk_core
+     - 936
+     - no
+   * - 28
      - register port
      - clk_cfg
+     - 92
+     - no
 
-The chain order is set by location in the layout, and the routed netlist is
-the reference for it.
+The chains are stitched by location after placement, so their order and
+polarity follow the layout. The routed netlist is the reference for them.
+The own checks shifted data through all 29 chains of the routed top with
+both clocks at 10 ns (own_checks_1).
 
-Supplies
---------
+Fabric input and lines never read
+---------------------------------
 
-The block has one supply pair, VDD and VSS, with its pins on the M9 straps of
-its M8 and M9 mesh. The mesh is designed for bumps on a 50 um pitch over the
-block, standing for the SoC grid above, with one bump pair over the fabric
-buffers at the east end. The block's own static drop stays within 2% of the
-supply on each rail (1.5% in the top's grid and 0.5% inside a slice), with the
-SRAM powers below as estimates. Any drop in the SoC grid above the bumps comes
-on top.
+One fab_in_tready serves the four ingress regions of 32 lines each. A line
+whose region is full waits in the skid register with fab_in_tready low and
+holds back every line behind it, for every engine. The fabric must keep this
+rule at all times, for every engine k:
 
-.. list-table:: Macro power estimates
-   :header-rows: 1
+- It sends a line for engine k only while fewer than 32 of its earlier lines
+  for engine k wait in the region, not yet pushed into engine k's queue.
+- Where engine k is the only producer of its queue, it is enough that the
+  lines sent for engine k exceed the lines popped from that queue by at most
+  32. The count is of unread lines, not of one engine's lead over another.
 
-   * - Macro
-     - Count
-     - Each
-     - Total
-   * - fakeram_256x64
-     - 16
-     - 3.5 mW
-     - 56 mW
-   * - fakeregfile_128x64
-     - 4
-     - 2.5 mW
-     - 10 mW
+Lines that are never read therefore stall the port for good. A queue that
+nobody pops fills (16 lines at its reset size), then its region fills, and
+fab_in_tready stays low for every engine. Lines for an engine that is not
+enabled do the same. Alternating lines between two engines does not keep
+the rule either. The interface specification states the rule in its section
+Fabric ports, and the design review's rows R10 and S3 give the failing cases.
+
+What was not checked
+--------------------
+
+- Current density of the supply and signal wires. Sign-off lists the
+  currents of its IR check without judging them, and the project does not
+  check them (top_signoff_whole_3).
+- DRC outside the windows that the deck drew. It ran on 280 of the top's
+  1,400 windows (top_signoff_whole_3) and on 36 of the slice's 120
+  (slice_signoff_whole_5). Markers of rules that stock blocks break too
+  (442,659 at the top in 16 rules) were not judged.
+- The inside of the SRAM macros. The GDS holds no layout for
+  fakeram_256x64 and fakeregfile_128x64, and DRC and LVS took them as their
+  LEF pins. The kit has no LVS deck, so LVS traced metal and vias to the
+  cells' pins and extracted no device.
+- Antennas, for which the kit has no rules.
+- Timing through the SRAM macros rests on their typical-only views, derated
+  by 1.177 at SS, so those paths are estimates. Among the results quoted
+  here, sign-off's hold at FF (+6.7 ps, top_signoff_whole_3) and the flat
+  setup at SS (+36.6 ps, own_checks_1) end at a register file. One set of RC
+  rules served both the slow and the fast corner.
+- Power and IR drop rest on estimated macro powers and leave out glitch
+  power, so they are estimates.
+- The 5.1 ps between sign-off's hold at FF and the flat hold of +1.6 ps
+  (own_checks_1) was not traced to its parts.
 
 Views delivered
 ---------------
 
-The Makefile builds every view from a clean checkout. Figures that rest on
-the SRAMs' typical-only timing views, or on an abstract of a partition, are
+The hand-off views are written from the routed databases (``make
+handoff``). Figures that rest on the SRAMs' typical-only timing views are
 estimates.
 
 .. list-table:: Hand-off views
@@ -177,18 +379,20 @@ estimates.
    * - View
      - Contents
    * - GDS
-     - Routed layout with the slices and SRAM macros merged
+     - Routed layout with the slices merged. The SRAM macros are placed as
+       cells with no layout inside.
    * - LEF
-     - Abstract with pins, obstructions on M1 to M7 and supply pins on M9
+     - Abstract with the signal pins, the M9 supply pins and obstructions
+       over the layers that the layout occupies
    * - Liberty
-     - Timing view at the slow corner (SS, 0.63 V, 100 C, with the grade) and
-       at the fast corner, each written in a session of its own
+     - Timing views at the slow, typical and fast corners
    * - Netlist
-     - Routed gate-level Verilog, scan chains included
+     - Routed gate-level Verilog, scan chains included, with and without
+       supply pins
    * - SPEF
      - Parasitics of the routed block at each corner
    * - SDC
-     - Constraints of the functional and scan shift modes
+     - Constraints of the functional and scan shift modes at each corner
 
 Instantiation
 -------------
@@ -245,13 +449,12 @@ function and pins.
 Slice partition
 ---------------
 
-``lsu_slice`` is hardened once and placed four times in a row along the
-top's south edge. Its outline is about 110 x 92 um until the
-first synthesis sets it. All its pins are on the north edge, on M3 and M5,
-with clk_core in the middle of that edge. Signals use M1 to M6, and its VDD
-and VSS pins are its M6 straps, which the top feeds from M7. The slice is
-delivered to the top as GDS, LEF, Liberty at both corners, netlist and SPEF,
-like the block itself.
+``lsu_slice`` is hardened once and placed four times inside the block. Its
+die is 110.160 x 92.880 um. All its signal pins are on the north edge, on M3
+and M5, with clk_core in the middle of that edge. Signals use M1 to M6, and
+its VDD and VSS pins are its M6 straps, which the top feeds from M7. The
+slice is delivered to the top as GDS, LEF, Liberty at its corners, netlist
+and SPEF, like the block itself.
 
 LQW below is LOCAL_QUEUE_WIDTH, 5 bits at 32 queues a slice. Budgets are the
 part of the 1.25 ns cycle left to the top outside the slice pin, counted from
@@ -309,7 +512,7 @@ the mean clock arrival.
      - 4
      - 625 ps
 
-The slice has 712 pins in all. The request inputs and the response and
+The slice has 712 signal pins. The request inputs and the response and
 resolution outputs are straight from and into flops, so the slice needs
 little of its share on those paths.
 
@@ -319,11 +522,8 @@ and resolution flops of another, in the same cycle. Its 1.25 ns are split as
 250 ps from the clock to the source slice's res pin, 500 ps across the top to
 the other slices' squash pins, and 500 ps from the squash pin to the flops,
 setup uncertainty included. These are the res output budget of 1,000 ps and
-the squash input budget of 750 ps in the table. The squash share was 450 ps
-at first, and routed slices missed it by up to 4 ps on the paths into the
-bank clock gates, while the top's wires met their share with about 200 ps to
-spare, so 50 ps moved to the slice. The specification derives
-the path's estimate (about 660 ps underated).
+the squash input budget of 750 ps in the table. Timed flat through the
+slices, the path has +90.4 ps at SS (own_checks_1).
 
 The top wires each slice's res_a and res_b reject, stream and epoch to the
 squash inputs of the other three slices without logic. Squash lane 2j + 0 is
