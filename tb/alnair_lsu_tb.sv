@@ -400,11 +400,15 @@ module alnair_lsu_tb;
     bit write;
     logic [15:0] address;
     logic [31:0] wdata;
+    bit at_release;                     // sent as a reset pin rises
   } cfg_request;
 
   cfg_request cfg_requests[$];
+  cfg_request cfg_on_release[$];
+  event cfg_release;
   logic [31:0] cfg_results[int];
   longint cfg_ack_cycles[int];
+  int cfg_latencies[int];
   int cfg_submitted = 0;
   int cfg_completed = 0;
   int cfg_restarts = 0;
@@ -443,7 +447,7 @@ module alnair_lsu_tb;
     logic [31:0] rdata;
     longint ack_cycle;
     forever begin
-      @(negedge clk_cfg);
+      @(negedge clk_cfg or cfg_release);
       while (cfg_requests.size() > 0) begin
         request = cfg_requests.pop_front();
         cfg_req = 1;
@@ -452,8 +456,9 @@ module alnair_lsu_tb;
         cfg_wdata = request.wdata;
         cfg_busy = 1;
         first_edge = cfg_cycle + 1;
+        latency = -1;
         restart_mark = cfg_restarts;
-        restarted = rst_core_n !== 1'b1 || rst_cfg_n !== 1'b1;
+        restarted = rst_core_n !== 1'b1 || rst_cfg_n !== 1'b1 || request.at_release;
         rdata = 'x;
         ack_cycle = bench_log::now;
         waited = 0;
@@ -492,6 +497,7 @@ module alnair_lsu_tb;
         cfg_completed++;
         cfg_results[cfg_completed] = rdata;
         cfg_ack_cycles[cfg_completed] = ack_cycle;
+        cfg_latencies[cfg_completed] = latency;
       end
       cfg_req = 0;
       if (!cfg_bus_hold) begin
@@ -507,7 +513,23 @@ module alnair_lsu_tb;
     request.write = write;
     request.address = address;
     request.wdata = wdata;
+    request.at_release = 0;
     cfg_requests.push_back(request);
+    cfg_submitted++;
+    return cfg_submitted;
+  endfunction
+
+  // An access held back until pin_pulse raises the pin. The host must be
+  // idle, so that the ticket follows every access already sent.
+  function automatic int cfg_submit_on_release(bit write, logic [15:0] address, logic [31:0] wdata);
+    cfg_request request;
+    if (cfg_requests.size() > 0 || cfg_busy)
+      fail("an access for the end of a reset was staged while the host was busy");
+    request.write = write;
+    request.address = address;
+    request.wdata = wdata;
+    request.at_release = 1;
+    cfg_on_release.push_back(request);
     cfg_submitted++;
     return cfg_submitted;
   endfunction
@@ -718,16 +740,68 @@ module alnair_lsu_tb;
   task automatic case_begin(string name);
     bench_log::case_name = name;
     bench_log::case_errors = 0;
+    bench_log::case_first_error = "";
     case_count++;
     $display("CASE %s start at cycle %0d", name, bench_log::now);
   endtask
 
   task automatic case_end();
-    $display("CASE %s %s at cycle %0d", bench_log::case_name, bench_log::case_errors == 0 ? "PASS" : "FAIL",
-             bench_log::now);
+    if (bench_log::case_errors == 0)
+      $display("CASE %s PASS at cycle %0d", bench_log::case_name, bench_log::now);
+    else
+      $display("CASE %s FAIL at cycle %0d, %0d errors, the first: %s", bench_log::case_name, bench_log::now,
+               bench_log::case_errors, bench_log::case_first_error);
     if (bench_log::case_errors != 0)
       cases_failed++;
   endtask
+
+  // SWEEP POINTS
+  // A sweep states the number of points it plans. Each point counts as
+  // reached when it starts and as checked when its expected outcome was
+  // seen, and the counts must agree when the sweep ends or the run stops.
+  string sweep_name = "";
+  int sweep_planned = 0;
+  int sweep_reached = 0;
+  int sweep_checked = 0;
+  bit sweep_open = 0;
+  bit sweep_points[string];
+  string sweep_unchecked[$];
+
+  function automatic void sweep_begin(string name, int planned);
+    sweep_name = name;
+    sweep_planned = planned;
+    sweep_reached = 0;
+    sweep_checked = 0;
+    sweep_points.delete();
+    sweep_unchecked.delete();
+    sweep_open = 1;
+  endfunction
+
+  function automatic void sweep_reach(string point);
+    if (sweep_points.exists(point))
+      fail($sformatf("sweep %s: point %s ran twice", sweep_name, point));
+    sweep_points[point] = 0;
+    sweep_reached++;
+  endfunction
+
+  function automatic void sweep_check(string point, bit passed);
+    if (passed) begin
+      sweep_points[point] = 1;
+      sweep_checked++;
+    end else begin
+      sweep_unchecked.push_back(point);
+    end
+  endfunction
+
+  function automatic void sweep_end();
+    sweep_open = 0;
+    $display("sweep %s: %0d points planned, %0d reached, %0d checked", sweep_name, sweep_planned, sweep_reached,
+             sweep_checked);
+    if (sweep_reached != sweep_planned || sweep_checked != sweep_planned)
+      fail($sformatf("sweep %s: %0d points planned, %0d reached, %0d checked%s", sweep_name, sweep_planned,
+                     sweep_reached, sweep_checked,
+                     sweep_unchecked.size() > 0 ? {", first unchecked ", sweep_unchecked[0]} : ""));
+  endfunction
 
   function automatic void finish_bench();
     // A run that stops inside an out-of-spec round would otherwise pass.
@@ -735,9 +809,14 @@ module alnair_lsu_tb;
       bench_log::observing = 0;
       fail("the run stopped in a round of out-of-spec pulses");
     end
+    if (sweep_open) begin
+      sweep_open = 0;
+      fail($sformatf("sweep %s stopped after %0d of %0d planned points", sweep_name, sweep_reached, sweep_planned));
+    end
     if (cfg_latency_high > 0)
       $display("register accesses held cfg_req for %0d to %0d clk_cfg cycles up to the ack", cfg_latency_low,
                cfg_latency_high);
+    lane_latency::report(tr.total_slot + tr.total_in > 0);
     $display("cases run %0d, failed %0d, errors %0d", case_count, cases_failed, bench_log::errors);
     if (bench_log::errors == 0)
       $display("BENCH PASS");
@@ -845,6 +924,11 @@ module alnair_lsu_tb;
       end
     join_none
     #(width);
+    if (cfg_on_release.size() > 0) begin
+      while (cfg_on_release.size() > 0)
+        cfg_requests.push_back(cfg_on_release.pop_front());
+      -> cfg_release;
+    end
     rst_core_n = 1;
     rst_cfg_n = 1;
     if (core) begin
@@ -2136,9 +2220,17 @@ module alnair_lsu_tb;
     logic [127:0] line_next;
     logic [127:0] line_y1;
     longint mark;
+    string point;
+    longint matched;
+    int errors;
     queue_n = variant == 0 ? 0 : (variant == 1 ? queue_of(0, 1) : queue_of(1, 0));
     slice_n = queue_n % NUM_SLICES;
     idle_queue = queue_of(slice_n, 27);
+    point = $sformatf("crowd %0d from %0d+%0d phase %0d meet %0d engine %0d delay %0d", shape.crowd_slot,
+                      shape.crowd_from, shape.crowd_cycles, shape.phase, meet_phase, shape.engine_at, delay);
+    sweep_reach(point);
+    matched = tr.lines_matched;
+    errors = bench_log::errors;
 
     // Slot 1's pop of Y1 only shows N early when it comes after N would
     // have taken effect. At a short delay it would take a lane beside M or
@@ -2192,12 +2284,16 @@ module alnair_lsu_tb;
     tr.push_data(variant == 0 ? 1 : 2, queue_n, line_next);
     wait_responses(0, mark + 2, 400);
     settle();
+
+    // M with X and N with the next line, and slot 1's pop with Y1
+    sweep_check(point, tr.lines_matched - matched == (variant == 0 ? 2 : 3) && bench_log::errors == errors);
   endtask
 
   task automatic overtake_after_loss(int variant);
     crowd_shape shapes[$];
     int engine_queue;
     int queues[$];
+    int planned;
     engine_queue = queue_of(variant == 2 ? 1 : 0, 26);
     engine_start(0, 0, engine_queue, 0);
 
@@ -2215,6 +2311,14 @@ module alnair_lsu_tb;
     shapes.push_back('{1, 1, 1, -1, -99});
     shapes.push_back('{1, 1, 1, -1, -1});
 
+    // Every shape runs each delay from -1 to 6 once. A shape without a
+    // prime of N's slice runs delay 0 under each of the four primes of
+    // slice 0 instead, so that X and M meet in every lane order.
+    planned = 0;
+    foreach (shapes[index])
+      planned += shapes[index].phase < 0 ? 7 + NUM_SLOTS : 8;
+    sweep_begin(bench_log::case_name, planned);
+
     queues.push_back(engine_queue);
     foreach (shapes[index])
       for (int delay = -1; delay <= 6; delay++)
@@ -2227,6 +2331,7 @@ module alnair_lsu_tb;
         end
     drain(queues);
     engine_stop(0);
+    sweep_end();
   endtask
 
   // ENGINE OPS AFTER A REJECTION
@@ -3130,6 +3235,11 @@ module alnair_lsu_tb;
     drain(queues);
     case_end();
 
+    case_begin("queue_config_lane_b");
+    for (int round = 0; round < 8; round++)
+      config_beside_lane_b(round < 4 ? queue_of(1, 6) : queue_of(3, 22), round);
+    case_end();
+
     // Back-to-back accesses
     case_begin("register_back_to_back");
     for (int index = 0; index < 8; index++) begin
@@ -3144,6 +3254,35 @@ module alnair_lsu_tb;
     for (int engine = 0; engine < NUM_ENGINES; engine++)
       tr.engine_written(engine, 8, 32'((engine + 4) * 111));
     case_end();
+  endtask
+
+  // QUEUE_CONFIG written while lane B works on the queue in every cycle.
+  // After the prime slot 0 takes lane A with a predicated pop of the queue
+  // and slot 1 lane B with a push, so the write lands beside a push in lane
+  // B in whatever cycle it takes effect. The queue moves half a slice away
+  // in each round. Which ops fell before the write is not known, so once the
+  // queue is drained its pointers must meet inside the new region.
+  task automatic config_beside_lane_b(int queue, int round);
+    int base;
+    int queues[$];
+    logic [31:0] value;
+    base = (tr.sb.base[queue] + SLICE_LINES / 2) % SLICE_LINES;
+    prime_slice(queue % NUM_SLICES, NUM_SLOTS - 1);
+    for (int step = 0; step < 120; step++) begin
+      tr.pop(0, queue, OP_POP_PREDICATED);
+      tr.push(1, queue);
+    end
+    wait_cycles(8 + 3 * round);
+    configure_queue(queue, base, QUEUE_LINES, 0);
+    settle();
+    queues.push_back(queue);
+    drain(queues);
+    cfg_expect(queue_address(queue, 0), config_value(base, QUEUE_LINES), "QUEUE_CONFIG written beside lane B");
+    cfg_expect(queue_address(queue, 8), '0, "QUEUE_COUNT of the drained queue");
+    cfg_read_register(queue_address(queue, 4), value);
+    if (value[8:0] !== value[24:16] || !region_holds(queue, int'(value[8:0])))
+      fail($sformatf("queue %0d written beside lane B to lines %0d to %0d: QUEUE_POINTERS reads head %0d tail %0d",
+                     queue, base, base + QUEUE_LINES - 1, value[8:0], value[24:16]));
   endtask
 
   function automatic bit region_holds(int queue, int line);
@@ -3302,6 +3441,91 @@ module alnair_lsu_tb;
              host, bench_log::observations - findings);
   endtask
 
+  // ACCESS AS RST_CFG_N RISES
+  // rst_cfg_n alone is held low for the minimum of three clk_cfg cycles, and
+  // the host raises cfg_req as the pin rises, so that the first clk_cfg edge
+  // after the release samples it. The access is a read of ENGINE_COUNT 2, or
+  // a write of it that a read then checks. One or two writes go before the
+  // pulse, the last one setting the value read, so that the crossing's
+  // toggle stands at 1 in half of the rounds and a half that the pulse
+  // left out would answer with the write's empty read data. The access must
+  // be acknowledged once, after the two edges of the reset synchronizer and
+  // the six to eight cycles of an access.
+  localparam int RELEASE_LATENCY_MIN = 2 + CFG_LATENCY_MIN;
+  localparam int RELEASE_LATENCY_MAX = 2 + CFG_LATENCY_MAX;
+
+  int crossing_mark = 0;                // accesses completed when the crossing was last reset
+  int release_latency_low = 0;
+  int release_latency_high = 0;
+
+  task automatic release_access_round(real offset, bit write_first, bit toggle_set);
+    logic [31:0] value;
+    logic [31:0] written;
+    int ticket;
+    int acks;
+    string access;
+    string what;
+    if (write_first)
+      access = "write";
+    else
+      access = "read";
+    what = $sformatf("rst_cfg_n low 30.0 ns from %0.1f ns after a clk_cfg edge, %s as it rises, toggle at %0d", offset,
+                     access, toggle_set);
+    value = 32'(3000 + int'(offset * 10.0) + 100 * write_first + 200 * toggle_set);
+    written = value + 32'd50;
+
+    // Accesses since the crossing reset set the toggle
+    if (((cfg_completed + 1 - crossing_mark) % 2 == 1) != toggle_set)
+      engine_write(2, 8, value - 32'd1);
+    engine_write(2, 8, value);
+    wait_cycles(10 + tr.rng.below(30));
+
+    acks = cfg_acks;
+    ticket = cfg_submit_on_release(write_first, engine_address(2, 8), write_first ? written : '0);
+    pin_pulse(0, offset, 30.0);
+    crossing_mark = ticket - 1;
+    cfg_wait(ticket);
+    if (release_latency_low == 0 || cfg_latencies[ticket] < release_latency_low)
+      release_latency_low = cfg_latencies[ticket];
+    if (cfg_latencies[ticket] > release_latency_high)
+      release_latency_high = cfg_latencies[ticket];
+    if (cfg_latencies[ticket] < RELEASE_LATENCY_MIN || cfg_latencies[ticket] > RELEASE_LATENCY_MAX)
+      fail($sformatf("%s: the access held cfg_req for %0d clk_cfg cycles up to its ack, expected %0d to %0d", what,
+                     cfg_latencies[ticket], RELEASE_LATENCY_MIN, RELEASE_LATENCY_MAX));
+    if (write_first) begin
+      tr.engine_count[2] = int'(written[15:0]);
+      cfg_expect(engine_address(2, 8), written, {what, ": ENGINE_COUNT 2 read after the write"});
+    end else if (cfg_results[ticket] !== value) begin
+      fail($sformatf("%s: read %h, expected %h", what, cfg_results[ticket], value));
+    end
+    if (cfg_acks - acks != (write_first ? 2 : 1))
+      fail($sformatf("%s: %0d acks for %0d accesses", what, cfg_acks - acks, write_first ? 2 : 1));
+  endtask
+
+  task automatic release_access(bit traffic);
+    if (traffic) begin
+      engine_start(0, 0, queue_of(0, 11), 0);
+      background_traffic();
+    end
+    cfg_reset_pulse(5);
+    crossing_mark = cfg_completed;
+    release_latency_low = 0;
+    release_latency_high = 0;
+    foreach (PULSE_OFFSETS[index])
+      for (int round = 0; round < 4; round++)
+        release_access_round(PULSE_OFFSETS[index], round % 2, round / 2);
+    $display("accesses sent as rst_cfg_n rose held cfg_req for %0d to %0d clk_cfg cycles up to the ack",
+             release_latency_low, release_latency_high);
+    if (traffic) begin
+      tr.stop_traffic();
+      settle();
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        tr.rsp_ready_percent[slot] = 100;
+      engine_stop(0);
+      drain_all();
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     int queues[$];
@@ -3310,145 +3534,171 @@ module alnair_lsu_tb;
     int acks_before;
 
     // Core reset in traffic
-    case_begin("core_reset_in_traffic");
-    configure_queue(queue_of(2, 20), 40, 9, 1);
-    engine_start(0, 0, queue_of(0, 11), 0);
-    for (int line = 0; line < 5; line++)
+    if (case_selected("core_reset_in_traffic")) begin
+      case_begin("core_reset_in_traffic");
+      configure_queue(queue_of(2, 20), 40, 9, 1);
+      engine_start(0, 0, queue_of(0, 11), 0);
+      for (int line = 0; line < 5; line++)
+        for (int slot = 0; slot < NUM_SLOTS; slot++)
+          tr.push(slot, queue_of(slot, 20 + slot));
+      background_traffic();
+      wait_cycles(300);
+      // An odd number of register accesses leaves the toggle handshake set.
+      engine_write(1, 8, 32'd17);
+      engine_write(1, 8, 32'd18);
+      engine_write(1, 8, 32'd19);
+      wait_cycles(100 + tr.rng.below(20));
+      fork
+        begin
+          // This write is pending when the reset comes, and must be done once
+          // the register port is out of reset.
+          cfg_write_register(engine_address(2, 8), 32'd321);
+        end
+        begin
+          wait_cycles(2);
+          core_reset_pulse(40);
+        end
+      join
+      tr.engine_count[2] = 321;
+      // The first cycle after the reset: every slot and the fabric offer at once.
+      // Engine 3 is still disabled, so its region keeps the line until later.
       for (int slot = 0; slot < NUM_SLOTS; slot++)
-        tr.push(slot, queue_of(slot, 20 + slot));
-    background_traffic();
-    wait_cycles(300);
-    // An odd number of register accesses leaves the toggle handshake set.
-    engine_write(1, 8, 32'd17);
-    engine_write(1, 8, 32'd18);
-    engine_write(1, 8, 32'd19);
-    wait_cycles(100 + tr.rng.below(20));
-    fork
-      begin
-        // This write is pending when the reset comes, and must be done once
-        // the register port is out of reset.
-        cfg_write_register(engine_address(2, 8), 32'd321);
-      end
-      begin
-        wait_cycles(2);
-        core_reset_pulse(40);
-      end
-    join
-    tr.engine_count[2] = 321;
-    // The first cycle after the reset: every slot and the fabric offer at once.
-    // Engine 3 is still disabled, so its region keeps the line until later.
-    for (int slot = 0; slot < NUM_SLOTS; slot++)
-      tr.push(slot, queue_of(slot, 26));
-    tr.fabric_send(3, queue_of(3, 29));
-    wait_slots_idle();
-    cfg_expect(engine_address(2, 8), 32'd321, "write held across rst_core_n");
-    for (int slot = 0; slot < NUM_SLOTS; slot++)
-      tr.pop(slot, queue_of(slot, 26), OP_POP, 1);
-    settle();
-    case_end();
+        tr.push(slot, queue_of(slot, 26));
+      tr.fabric_send(3, queue_of(3, 29));
+      wait_slots_idle();
+      cfg_expect(engine_address(2, 8), 32'd321, "write held across rst_core_n");
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        tr.pop(slot, queue_of(slot, 26), OP_POP, 1);
+      settle();
+      case_end();
+    end
 
-    case_begin("core_reset_state");
-    for (int queue = 0; queue < NUM_QUEUES; queue++)
-      tr.pop(queue % NUM_SLOTS, queue, OP_POP_PREDICATED, 0);
-    settle();
-    cfg_expect(DROPPED_PUSHES, '0, "DROPPED_PUSHES after rst_core_n");
-    expect_queue_registers(queue_of(2, 20), "reconfigured queue after rst_core_n");
-    expect_queue_registers(queue_of(1, 21), "filled queue after rst_core_n");
-    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
-      if (engine != 2)
-        expect_engine_registers(engine, "engine after rst_core_n");
-      cfg_expect(engine_address(engine, 12), '0, "ENGINE_STATUS after rst_core_n");
+    if (case_selected("core_reset_state")) begin
+      case_begin("core_reset_state");
+      for (int queue = 0; queue < NUM_QUEUES; queue++)
+        tr.pop(queue % NUM_SLOTS, queue, OP_POP_PREDICATED, 0);
+      settle();
+      cfg_expect(DROPPED_PUSHES, '0, "DROPPED_PUSHES after rst_core_n");
+      expect_queue_registers(queue_of(2, 20), "reconfigured queue after rst_core_n");
+      expect_queue_registers(queue_of(1, 21), "filled queue after rst_core_n");
+      for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+        if (engine != 2)
+          expect_engine_registers(engine, "engine after rst_core_n");
+        cfg_expect(engine_address(engine, 12), '0, "ENGINE_STATUS after rst_core_n");
+      end
+      engine_start(3, 0, queue_of(3, 29), 0);
+      tr.pop(3, queue_of(3, 29), OP_POP, 1);
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        tr.push(slot, queue_of(slot, 27));
+        tr.pop(slot, queue_of(slot, 27), OP_POP, 1);
+      end
+      settle();
+      engine_stop(3);
+      case_end();
     end
-    engine_start(3, 0, queue_of(3, 29), 0);
-    tr.pop(3, queue_of(3, 29), OP_POP, 1);
-    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-      tr.push(slot, queue_of(slot, 27));
-      tr.pop(slot, queue_of(slot, 27), OP_POP, 1);
-    end
-    settle();
-    engine_stop(3);
-    case_end();
 
     // Register reset in traffic
-    case_begin("cfg_reset_in_traffic");
-    engine_start(0, 0, queue_of(0, 11), 0);
-    background_traffic();
-    wait_cycles(200);
-    engine_write(1, 8, 32'd41);
-    engine_write(1, 8, 32'd42);
-    engine_write(1, 8, 32'd43);
-    acks_before = cfg_acks;
-    fork
-      begin
-        cfg_read_register(engine_address(1, 8), restarted_value);
-      end
-      begin
-        repeat (2) @(posedge clk_cfg);
-        cfg_reset_pulse(6);
-      end
-    join
-    if (restarted_value !== 32'd43)
-      fail($sformatf("read pending across rst_cfg_n returned %h, expected 43", restarted_value));
-    if (cfg_acks - acks_before != 1)
-      fail($sformatf("the access pending across rst_cfg_n got %0d acks", cfg_acks - acks_before));
-    wait_cycles(200);
-    // Access right after rst_cfg_n
-    cfg_reset_pulse(5);
-    cfg_expect(engine_address(1, 8), 32'd43, "read in the first cycle after rst_cfg_n");
-    engine_write(1, 8, 32'd44);
-    cfg_expect(engine_address(1, 8), 32'd44, "write after rst_cfg_n");
-    wait_cycles(200);
-    tr.stop_traffic();
-    settle();
-    for (int slot = 0; slot < NUM_SLOTS; slot++)
-      tr.rsp_ready_percent[slot] = 100;
-    engine_stop(0);
-    drain_all();
-    case_end();
-
-    case_begin("core_reset_with_read_pending");
-    fork
-      begin
-        cfg_read_register(queue_address(9, 0), value);
-      end
-      begin
-        repeat (2) @(posedge clk_cfg);
-        core_reset_pulse(30);
-      end
-    join
-    if (value !== config_value(tr.sb.base[9], tr.sb.size[9]))
-      fail($sformatf("read pending across rst_core_n returned %h", value));
-    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-      tr.push(slot, queue_of(slot, 28));
-      tr.pop(slot, queue_of(slot, 28), OP_POP, 1);
+    if (case_selected("cfg_reset_in_traffic")) begin
+      case_begin("cfg_reset_in_traffic");
+      engine_start(0, 0, queue_of(0, 11), 0);
+      background_traffic();
+      wait_cycles(200);
+      engine_write(1, 8, 32'd41);
+      engine_write(1, 8, 32'd42);
+      engine_write(1, 8, 32'd43);
+      acks_before = cfg_acks;
+      fork
+        begin
+          cfg_read_register(engine_address(1, 8), restarted_value);
+        end
+        begin
+          repeat (2) @(posedge clk_cfg);
+          cfg_reset_pulse(6);
+        end
+      join
+      if (restarted_value !== 32'd43)
+        fail($sformatf("read pending across rst_cfg_n returned %h, expected 43", restarted_value));
+      if (cfg_acks - acks_before != 1)
+        fail($sformatf("the access pending across rst_cfg_n got %0d acks", cfg_acks - acks_before));
+      wait_cycles(200);
+      // Access right after rst_cfg_n
+      cfg_reset_pulse(5);
+      cfg_expect(engine_address(1, 8), 32'd43, "read in the first cycle after rst_cfg_n");
+      engine_write(1, 8, 32'd44);
+      cfg_expect(engine_address(1, 8), 32'd44, "write after rst_cfg_n");
+      wait_cycles(200);
+      tr.stop_traffic();
+      settle();
+      for (int slot = 0; slot < NUM_SLOTS; slot++)
+        tr.rsp_ready_percent[slot] = 100;
+      engine_stop(0);
+      drain_all();
+      case_end();
     end
-    settle();
-    case_end();
+
+    if (case_selected("core_reset_with_read_pending")) begin
+      case_begin("core_reset_with_read_pending");
+      fork
+        begin
+          cfg_read_register(queue_address(9, 0), value);
+        end
+        begin
+          repeat (2) @(posedge clk_cfg);
+          core_reset_pulse(30);
+        end
+      join
+      if (value !== config_value(tr.sb.base[9], tr.sb.size[9]))
+        fail($sformatf("read pending across rst_core_n returned %h", value));
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        tr.push(slot, queue_of(slot, 28));
+        tr.pop(slot, queue_of(slot, 28), OP_POP, 1);
+      end
+      settle();
+      case_end();
+    end
 
     // Minimum width, three clk_cfg cycles
-    case_begin("core_reset_minimum_width");
-    foreach (PULSE_OFFSETS[index])
-      for (int at_once = 0; at_once < 2; at_once++)
-        pulse_round(1, PULSE_OFFSETS[index], 30.0, 0, at_once);
-    case_end();
+    if (case_selected("core_reset_minimum_width")) begin
+      case_begin("core_reset_minimum_width");
+      foreach (PULSE_OFFSETS[index])
+        for (int at_once = 0; at_once < 2; at_once++)
+          pulse_round(1, PULSE_OFFSETS[index], 30.0, 0, at_once);
+      case_end();
+    end
 
-    case_begin("cfg_reset_minimum_width");
-    foreach (PULSE_OFFSETS[index])
-      for (int at_once = 0; at_once < 2; at_once++)
-        pulse_round(0, PULSE_OFFSETS[index], 30.0, !at_once, at_once);
-    case_end();
+    if (case_selected("cfg_reset_minimum_width")) begin
+      case_begin("cfg_reset_minimum_width");
+      foreach (PULSE_OFFSETS[index])
+        for (int at_once = 0; at_once < 2; at_once++)
+          pulse_round(0, PULSE_OFFSETS[index], 30.0, !at_once, at_once);
+      case_end();
+    end
+
+    if (case_selected("cfg_reset_release_access")) begin
+      case_begin("cfg_reset_release_access");
+      release_access(0);
+      case_end();
+    end
+
+    if (case_selected("cfg_reset_release_access_traffic")) begin
+      case_begin("cfg_reset_release_access_traffic");
+      release_access(1);
+      case_end();
+    end
 
     // Below the minimum width, 5 ns between two clk_cfg edges and 12 ns
     // across one or two. What happens is printed, not judged.
-    case_begin("core_reset_short_pulses");
-    for (int index = 0; index < 3; index++)
-      for (int at_once = 0; at_once < 2; at_once++)
-        short_pulse_round(PULSE_OFFSETS[index], 5.0, at_once);
-    foreach (PULSE_OFFSETS[index])
-      if (index % 2 == 0 || index == 5)
+    if (case_selected("core_reset_short_pulses")) begin
+      case_begin("core_reset_short_pulses");
+      for (int index = 0; index < 3; index++)
         for (int at_once = 0; at_once < 2; at_once++)
-          short_pulse_round(PULSE_OFFSETS[index], 12.0, at_once);
-    case_end();
+          short_pulse_round(PULSE_OFFSETS[index], 5.0, at_once);
+      foreach (PULSE_OFFSETS[index])
+        if (index % 2 == 0 || index == 5)
+          for (int at_once = 0; at_once < 2; at_once++)
+            short_pulse_round(PULSE_OFFSETS[index], 12.0, at_once);
+      case_end();
+    end
   endtask
 
   // MAIN
@@ -3521,3 +3771,120 @@ module alnair_lsu_tb;
   end
 
 endmodule
+
+// LANE LATENCY MONITORS
+// Bound into the RTL's crossbar and pointer loops, and absent from a netlist.
+module crossbar_lane_monitor
+  import lsu_pkg::*;
+  import lsu_reference::*;
+(
+  input logic                                          clk,
+  input logic [NUM_SLICES-1:0]                         lane_a_valid,
+  input logic [NUM_SLICES-1:0][1:0]                    lane_a_op,
+  input logic [NUM_SLICES-1:0][LOCAL_QUEUE_WIDTH-1:0]  lane_a_queue,
+  input logic [NUM_SLICES-1:0][STREAM_WIDTH-1:0]       lane_a_stream,
+  input logic [NUM_SLICES-1:0][EPOCH_WIDTH-1:0]        lane_a_epoch,
+  input logic [NUM_SLICES-1:0][TAG_WIDTH-1:0]          lane_a_tag,
+  input logic [NUM_SLICES-1:0]                         lane_b_valid,
+  input logic [NUM_SLICES-1:0][1:0]                    lane_b_op,
+  input logic [NUM_SLICES-1:0][LOCAL_QUEUE_WIDTH-1:0]  lane_b_queue,
+  input logic [NUM_SLICES-1:0][STREAM_WIDTH-1:0]       lane_b_stream,
+  input logic [NUM_SLICES-1:0][EPOCH_WIDTH-1:0]        lane_b_epoch,
+  input logic [NUM_SLICES-1:0][TAG_WIDTH-1:0]          lane_b_tag
+);
+  lane_word lanes[NUM_SLICES][2];
+
+  initial
+    lane_latency::crossbars++;
+
+  always @(posedge clk) begin
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      lanes[slice][0] = {lane_a_valid[slice], lane_a_op[slice], lane_a_queue[slice], lane_a_stream[slice],
+                         lane_a_epoch[slice], lane_a_tag[slice]};
+      lanes[slice][1] = {lane_b_valid[slice], lane_b_op[slice], lane_b_queue[slice], lane_b_stream[slice],
+                         lane_b_epoch[slice], lane_b_tag[slice]};
+    end
+    lane_latency::crossbar_edge($realtime, lanes);
+  end
+endmodule
+
+module loop_lane_monitor
+  import lsu_pkg::*;
+  import lsu_reference::*;
+(
+  input logic                         clk_core,
+  input logic                         rst_core_n,
+  input logic                         lane_a_valid,
+  input logic [1:0]                   lane_a_op,
+  input logic [LOCAL_QUEUE_WIDTH-1:0] lane_a_queue,
+  input logic [STREAM_WIDTH-1:0]      lane_a_stream,
+  input logic [EPOCH_WIDTH-1:0]       lane_a_epoch,
+  input logic [TAG_WIDTH-1:0]         lane_a_tag,
+  input logic                         lane_b_valid,
+  input logic [1:0]                   lane_b_op,
+  input logic [LOCAL_QUEUE_WIDTH-1:0] lane_b_queue,
+  input logic [STREAM_WIDTH-1:0]      lane_b_stream,
+  input logic [EPOCH_WIDTH-1:0]       lane_b_epoch,
+  input logic [TAG_WIDTH-1:0]         lane_b_tag
+);
+  int slice = -1;
+  realtime previous = -1.0;
+  bit reset_before = 1;
+  lane_word lanes[2];
+
+  // The slice's number is the digit after u_slice in the instance path.
+  // A monitor without one checks nothing, and the count of loops shows it.
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int index = 0; index + 7 < path.len() && slice < 0; index++)
+      if (path.substr(index, index + 6) == "u_slice")
+        slice = int'(path.getc(index + 7)) - 48;
+    if (slice >= 0 && slice < NUM_SLICES)
+      lane_latency::loops++;
+    else
+      slice = -1;
+  end
+
+  always @(posedge clk_core) begin
+    lanes[0] = {lane_a_valid, lane_a_op, lane_a_queue, lane_a_stream, lane_a_epoch, lane_a_tag};
+    lanes[1] = {lane_b_valid, lane_b_op, lane_b_queue, lane_b_stream, lane_b_epoch, lane_b_tag};
+    if (slice >= 0)
+      lane_latency::loop_edge(slice, previous, reset_before, lanes);
+    previous = $realtime;
+    reset_before = rst_core_n !== 1'b1;
+  end
+endmodule
+
+bind xbar_request crossbar_lane_monitor u_lane_monitor (
+  .clk           (clk),
+  .lane_a_valid  (lane_a_valid),
+  .lane_a_op     (lane_a_op),
+  .lane_a_queue  (lane_a_queue),
+  .lane_a_stream (lane_a_stream),
+  .lane_a_epoch  (lane_a_epoch),
+  .lane_a_tag    (lane_a_tag),
+  .lane_b_valid  (lane_b_valid),
+  .lane_b_op     (lane_b_op),
+  .lane_b_queue  (lane_b_queue),
+  .lane_b_stream (lane_b_stream),
+  .lane_b_epoch  (lane_b_epoch),
+  .lane_b_tag    (lane_b_tag)
+);
+
+bind pointer_loop loop_lane_monitor u_lane_monitor (
+  .clk_core      (clk_core),
+  .rst_core_n    (rst_core_n),
+  .lane_a_valid  (lane_a_valid),
+  .lane_a_op     (lane_a_op),
+  .lane_a_queue  (lane_a_queue),
+  .lane_a_stream (lane_a_stream),
+  .lane_a_epoch  (lane_a_epoch),
+  .lane_a_tag    (lane_a_tag),
+  .lane_b_valid  (lane_b_valid),
+  .lane_b_op     (lane_b_op),
+  .lane_b_queue  (lane_b_queue),
+  .lane_b_stream (lane_b_stream),
+  .lane_b_epoch  (lane_b_epoch),
+  .lane_b_tag    (lane_b_tag)
+);

@@ -10,6 +10,7 @@ package lsu_reference;
     static int errors = 0;
     static int case_errors = 0;
     static string first_error = "";
+    static string case_first_error = "";
     static int trace_queue = -1;      // +trace_queue=N prints every port event of queue N
     static bit observing = 0;         // findings on out-of-spec inputs are printed, not failed
     static int observations = 0;
@@ -29,6 +30,8 @@ package lsu_reference;
       line = $sformatf("ERROR cycle %0d case %s: %s", now, case_name, text);
       if (errors == 0)
         first_error = line;
+      if (case_errors == 0)
+        case_first_error = text;
       errors++;
       case_errors++;
       if (errors <= 25)
@@ -39,6 +42,97 @@ package lsu_reference;
   function automatic void fail(string text);
     bench_log::fail(text);
   endfunction
+
+  // CROSSBAR TO LOOP LATENCY
+  // The cross-slice cancel holds only while an op reaches every slice's
+  // pointer loop exactly one edge after the crossbar's lane register took
+  // it. A monitor bound into the crossbar keeps the lane registers of its
+  // last two edges here, and a monitor bound into each pointer loop checks
+  // its lane inputs against those of the edge before. Both are bound to RTL
+  // modules, so a run on a netlist of either level has one side or neither
+  // and checks nothing.
+  typedef struct packed {
+    logic                         valid;
+    logic [1:0]                   op;
+    logic [LOCAL_QUEUE_WIDTH-1:0] queue;
+    logic [STREAM_WIDTH-1:0]      stream;
+    logic [EPOCH_WIDTH-1:0]       epoch;
+    logic [TAG_WIDTH-1:0]         tag;
+  } lane_word;
+
+  class lane_latency;
+    static int crossbars = 0;         // monitors bound
+    static int loops = 0;
+    static realtime latest_time = -1.0;
+    static realtime earlier_time = -1.0;
+    static lane_word latest[NUM_SLICES][2];
+    static lane_word earlier[NUM_SLICES][2];
+    static longint edges = 0;         // loop edges compared
+    static longint ops = 0;           // valid lane ops among them
+    static int mismatches = 0;
+
+    static function void crossbar_edge(realtime at, lane_word lanes[NUM_SLICES][2]);
+      if (at == latest_time)
+        return;
+      earlier = latest;
+      earlier_time = latest_time;
+      latest = lanes;
+      latest_time = at;
+    endfunction
+
+    static function string word_text(lane_word word);
+      if (word.valid !== 1'b1)
+        return $sformatf("valid %b", word.valid);
+      return $sformatf("op %0d queue %0d stream %0d epoch %0d tag %0d", word.op, word.queue, word.stream,
+                       word.epoch, word.tag);
+    endfunction
+
+    // Called at a loop edge with the lane inputs before the edge, the time
+    // of the loop's previous edge and the reset seen there.
+    static function void loop_edge(int slice, realtime previous, bit reset_before,
+                                   lane_word lanes[2]);
+      lane_word crossbar[2];
+      bit same;
+      if (crossbars == 0 || previous < 0.0 || reset_before)
+        return;
+      if (latest_time == previous)
+        crossbar = latest[slice];
+      else if (earlier_time == previous)
+        crossbar = earlier[slice];
+      else
+        return;
+      edges++;
+      for (int lane = 0; lane < 2; lane++) begin
+        same = lanes[lane].valid === crossbar[lane].valid;
+        if (same && crossbar[lane].valid === 1'b1) begin
+          same = lanes[lane] === crossbar[lane];
+          ops++;
+        end
+        if (!same) begin
+          mismatches++;
+          fail($sformatf("slice %0d: the pointer loop's lane %s holds %s, one edge after the crossbar's lane register held %s",
+                         slice, lane == 0 ? "A" : "B", word_text(lanes[lane]), word_text(crossbar[lane])));
+        end
+      end
+    endfunction
+
+    // A run on the RTL must have compared every loop with the crossbar, and
+    // ops too where any went in.
+    static function void report(bit traffic);
+      if (crossbars == 0 || loops == 0) begin
+        $display("crossbar to loop latency: not checked, monitors bound in %0d crossbar and %0d pointer loops",
+                 crossbars, loops);
+        return;
+      end
+      $display("crossbar to loop latency: %0d edges and %0d ops checked in %0d pointer loops, %0d mismatches",
+               edges, ops, loops, mismatches);
+      if (crossbars != 1 || loops != NUM_SLICES)
+        fail($sformatf("crossbar to loop latency: %0d crossbar and %0d pointer loop monitors bound, expected 1 and %0d",
+                       crossbars, loops, NUM_SLICES));
+      else if (edges == 0 || (traffic && ops == 0))
+        fail($sformatf("crossbar to loop latency: %0d edges and %0d ops checked", edges, ops));
+    endfunction
+  endclass
 
   // STREAMS
   localparam int FIRST_ENGINE_STREAM = NUM_SLOTS;
@@ -477,6 +571,7 @@ package lsu_reference;
     longint responses[NUM_SLOTS];
     longint response_hits[NUM_SLOTS];
     longint last_response_edge[NUM_SLOTS];
+    longint lines_matched;            // pops that returned exactly their expected line
     longint last_progress;
     int latency_max;
     int latency_samples;
@@ -539,6 +634,7 @@ package lsu_reference;
         push_percent[slot] = 50;
       end
       last_progress = 0;
+      lines_matched = 0;
       latency_max = 0;
       latency_samples = 0;
       fabric_gap_percent = 0;
@@ -834,6 +930,8 @@ package lsu_reference;
       if (record.expect_line && (hit !== 1'b1 || data !== record.expected_data))
         fail($sformatf("slot %0d: pop of queue %0d returned %s, expected %s", slot, record.queue,
                        hit === 1'b1 ? line_text(data) : "no line", line_text(record.expected_data)));
+      else if (record.expect_line)
+        lines_matched++;
       if (record.queue >= NUM_QUEUES) begin
         if (hit !== 1'b0 || data !== '0)
           fail($sformatf("slot %0d: pop of missing queue %0d returned hit %b data %h", slot, record.queue, hit, data));

@@ -62,10 +62,35 @@ set faults {
         "    .req_a_valid   (lane_a_valid\[2\]),\n    .req_a_op      (lane_a_op\[2\]),\n    .req_a_queue   (lane_a_queue\[2\]),\n    .req_a_stream  (lane_a_stream\[2\]),\n    .req_a_epoch   (lane_a_epoch\[2\]),\n    .req_a_tag     (lane_a_tag\[2\]),\n    .req_a_data    (lane_a_data\[2\]),\n    .req_b_valid   (lane_b_valid\[2\]),\n    .req_b_op      (lane_b_op\[2\]),\n    .req_b_queue   (lane_b_queue\[2\]),\n    .req_b_stream  (lane_b_stream\[2\]),\n    .req_b_epoch   (lane_b_epoch\[2\]),\n    .req_b_tag     (lane_b_tag\[2\]),\n    .req_b_data    (lane_b_data\[2\]),\n"
         "    .req_a_valid   (late_a_valid),\n    .req_a_op      (late_a_op),\n    .req_a_queue   (late_a_queue),\n    .req_a_stream  (late_a_stream),\n    .req_a_epoch   (late_a_epoch),\n    .req_a_tag     (late_a_tag),\n    .req_a_data    (late_a_data),\n    .req_b_valid   (late_b_valid),\n    .req_b_op      (late_b_op),\n    .req_b_queue   (late_b_queue),\n    .req_b_stream  (late_b_stream),\n    .req_b_epoch   (late_b_epoch),\n    .req_b_tag     (late_b_tag),\n    .req_b_data    (late_b_data),\n"
     }
+    config_queue_bit1 {
+        pointer_loop.sv
+        "  assign b_configured = config_write & (config_queue == lane_b_queue);"
+        "  assign b_configured = config_write & ({config_queue\[LOCAL_QUEUE_WIDTH-1:2\], 1'b0, config_queue\[0\]} == lane_b_queue);"
+    }
     slice_lane_late {
         lsu_slice.sv
         "  always_ff @(posedge clk_core) begin\n    if (!rst_core_n) begin\n      lane_a_valid <= 1'b0;\n      lane_b_valid <= 1'b0;\n    end else begin\n      lane_a_valid <= req_a_valid;\n      lane_b_valid <= req_b_valid;\n    end\n  end\n\n  always_ff @(posedge clk_core) begin\n    lane_a_op <= req_a_op;\n    lane_a_queue <= req_a_queue;\n    lane_a_stream <= req_a_stream;\n    lane_a_epoch <= req_a_epoch;\n    lane_a_tag <= req_a_tag;\n    lane_a_data <= req_a_data;\n    lane_b_op <= req_b_op;\n    lane_b_queue <= req_b_queue;\n    lane_b_stream <= req_b_stream;\n    lane_b_epoch <= req_b_epoch;\n    lane_b_tag <= req_b_tag;\n    lane_b_data <= req_b_data;\n  end\n"
         "  logic                         early_a_valid;\n  logic \[1:0\]                   early_a_op;\n  logic \[LOCAL_QUEUE_WIDTH-1:0\] early_a_queue;\n  logic \[STREAM_WIDTH-1:0\]      early_a_stream;\n  logic \[EPOCH_WIDTH-1:0\]       early_a_epoch;\n  logic \[TAG_WIDTH-1:0\]         early_a_tag;\n  logic \[DATA_WIDTH-1:0\]        early_a_data;\n  logic                         early_b_valid;\n  logic \[1:0\]                   early_b_op;\n  logic \[LOCAL_QUEUE_WIDTH-1:0\] early_b_queue;\n  logic \[STREAM_WIDTH-1:0\]      early_b_stream;\n  logic \[EPOCH_WIDTH-1:0\]       early_b_epoch;\n  logic \[TAG_WIDTH-1:0\]         early_b_tag;\n  logic \[DATA_WIDTH-1:0\]        early_b_data;\n\n  always_ff @(posedge clk_core) begin\n    if (!rst_core_n) begin\n      early_a_valid <= 1'b0;\n      early_b_valid <= 1'b0;\n      lane_a_valid <= 1'b0;\n      lane_b_valid <= 1'b0;\n    end else begin\n      early_a_valid <= req_a_valid;\n      early_b_valid <= req_b_valid;\n      lane_a_valid <= early_a_valid;\n      lane_b_valid <= early_b_valid;\n    end\n  end\n\n  always_ff @(posedge clk_core) begin\n    early_a_op <= req_a_op;\n    early_a_queue <= req_a_queue;\n    early_a_stream <= req_a_stream;\n    early_a_epoch <= req_a_epoch;\n    early_a_tag <= req_a_tag;\n    early_a_data <= req_a_data;\n    early_b_op <= req_b_op;\n    early_b_queue <= req_b_queue;\n    early_b_stream <= req_b_stream;\n    early_b_epoch <= req_b_epoch;\n    early_b_tag <= req_b_tag;\n    early_b_data <= req_b_data;\n    lane_a_op <= early_a_op;\n    lane_a_queue <= early_a_queue;\n    lane_a_stream <= early_a_stream;\n    lane_a_epoch <= early_a_epoch;\n    lane_a_tag <= early_a_tag;\n    lane_a_data <= early_a_data;\n    lane_b_op <= early_b_op;\n    lane_b_queue <= early_b_queue;\n    lane_b_stream <= early_b_stream;\n    lane_b_epoch <= early_b_epoch;\n    lane_b_tag <= early_b_tag;\n    lane_b_data <= early_b_data;\n  end\n"
+    }
+    tail_gate_open {
+        queue_state.sv
+        "    assign enable_tail = ~rst_core_n | configured |"
+        "    assign enable_tail = (queue == 3 ? 1'b1 : ~rst_core_n) | configured |"
+    }
+    tail_gate_no_config {
+        queue_state.sv
+        "    assign enable_tail = ~rst_core_n | configured |"
+        "    assign enable_tail = ~rst_core_n | (queue == 3 ? 1'b0 : configured) |"
+    }
+    age_free_row_cleared {
+        slot_port.sv
+        "        end else if (allocate && allocate_entry\[i\]) begin"
+        "        end else if ((allocate || (i == 1 && j == 8)) && allocate_entry\[i\]) begin"
+    }
+    age_cleared_on_allocate {
+        slot_port.sv
+        "        end else if (allocate && allocate_entry\[i\]) begin"
+        "        end else if (allocate && (allocate_entry\[i\] || (i == 1 && j == 8))) begin"
     }
 }
 
