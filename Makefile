@@ -21,9 +21,11 @@ FORCE:
 
 # CI
 # Each step is a goal of its own with its output in build/ci, and prints one
-# line. The first failure ends the run. The top's early sign-off reads the
-# slice's timing views, so these are built just before it.
-CI_STEPS := grade synth slice-place check-floorplan equiv-slice early-slice slice-abstract early-top
+# line. The first failure ends the run. The bench step runs the testbench
+# with the crossbar-to-loop latency monitors bound, which the sign-off's bench
+# leaves out. The top's early sign-off reads the slice's timing views, so
+# these are built just before it.
+CI_STEPS := bench grade synth slice-place check-floorplan equiv-slice early-slice slice-abstract early-top
 
 # TEST
 # The test command of the README: sign-off's function checks on the RTL of

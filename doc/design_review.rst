@@ -188,8 +188,10 @@ case names are the bench's.
        rejection of M drops N wherever it is. No change.
      - +test=protocol, cases protocol_loss_overtake_same_queue, _same_slice
        and _other_slice, sweeping N's losses, the round-robin phase and the
-       time of X over every reachable order. A copy of the RTL in which a
-       loss ends the epoch fails all three.
+       time of X over every reachable order. Each sweep plans 120 points and
+       fails unless every point ran once and its pops returned the expected
+       lines. A copy of the RTL in which a loss ends the epoch fails all
+       three, and a bench that skips one point fails its sweep.
    * - S2
      - Four slots pop non-empty queues of one slice without stalls. The round
        robin and the replay of losers two cycles later lock in step, so that

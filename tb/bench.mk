@@ -1,7 +1,7 @@
 # TESTBENCH
 # Each run is a set of plusargs with commas for spaces, as the sign-off names them.
 BENCH_TOP := alnair_lsu_tb
-BENCH_FILES := tb/lsu_reference.sv tb/alnair_lsu_tb.sv
+BENCH_FILES := tb/lsu_reference.sv tb/alnair_lsu_tb.sv tb/lane_latency_monitor.sv
 BENCH_MODELS := tb/ICGx5_ASAP7_75t_R.v macros/fakeram_256x64.v macros/fakeregfile_128x64.v
 # A faulty copy of the RTL (tests/cases/rtl_fault.tcl) stands in with BENCH_RTL_DIR=DIR.
 BENCH_RTL_DIR :=
