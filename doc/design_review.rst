@@ -288,8 +288,9 @@ the RTL does. It also left these open:
 - Starvation under the round robin with full write buffers, the register
   port and resets of one domain alone were outside this review.
 
-The testbench now covers the first item at its ports. The second and third
-are still open.
+The testbench now covers the first item at its ports, and the project's
+bench runs assert the fixed latency of the second. The rule of one op of a
+stream in each stage and the third item are still open.
 
 .. list-table::
    :header-rows: 1
@@ -325,11 +326,14 @@ are still open.
        was already popped or never pushed".
    * - The cancel relies on a fixed latency from the crossbar to the loop and
        on one op of a stream in each stage, and neither is asserted
-     - Still open. The testbench must not reach inside the design, because
-       it also runs on netlists, and the RTL is frozen, so neither rule is
-       asserted.
+     - The latency: monitors bound into the crossbar and into each pointer
+       loop compare every loop's lane inputs with the crossbar's lane
+       registers one edge earlier, in every run of ``make bench``, ``make
+       bench-sim`` and CI's bench step. The sign-off's bench leaves them
+       out, because it must not reach inside the design. The rule of one op
+       of a stream in each stage is still not asserted.
      - Copies with one more register between the crossbar and slice 2, or
-       at the inputs of every slice, pass +test=protocol. Other runs fail on
-       them where a pop takes eight cycles instead of seven
-       (alternating_slices_latency in +test=replay), and on data with slice
-       2 late. Neither check asserts either rule.
+       at the inputs of every slice, fail every run on the monitors, for
+       example "slice 2: the pointer loop's lane A holds valid 0, one edge
+       after the crossbar's lane register held op 0 queue 1 stream 2 epoch 0
+       tag 0". Before the monitors they passed +test=protocol.

@@ -363,8 +363,11 @@ What was not checked
   rules served both the slow and the fast corner.
 - Power and IR drop rest on estimated macro powers and leave out glitch
   power, so they are estimates.
-- The 5.1 ps between sign-off's hold at FF and the flat hold of +1.6 ps
-  (own_checks_1) was not traced to its parts.
+- Flat timing of own_checks_1 read each boundary net of a slice with the
+  top's half of its wire alone, so its hold of +1.6 ps at FF was 20.9 ps too
+  low on that path (runs/top_hold.rst). The flat check now reads one SPEF
+  stitched across the slices' edges, and the figures here that name
+  own_checks_1 predate that.
 
 Views delivered
 ---------------
@@ -390,7 +393,8 @@ estimates.
      - Routed gate-level Verilog, scan chains included, with and without
        supply pins
    * - SPEF
-     - Parasitics of the routed block at each corner
+     - Parasitics of the routed block at each corner, the sign-off run's own
+       extraction (one set of RC rules serves every corner)
    * - SDC
      - Constraints of the functional and scan shift modes at each corner
 

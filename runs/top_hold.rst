@@ -122,6 +122,72 @@ slot0_rsp_ready. The fault was not traced further, and the scan order stays
 as it was. The tree order is the next step for shift hold once the repair's
 take-back is avoided or understood.
 
+Flat against view-based hold
+----------------------------
+
+Sign-off read hold +6.7 ps at FF (into a register file) and the flat check
+of own_checks_1 +1.6 ps, on u_slice0/u_response_stage.rsp_a_data[114] to
+u_xbar_response.g_half[0].u_half.bus_data[626]. The timer reports of that
+path in both readings show where the 5.1 ps came from. The view-based
+reading gives the path +23.3 ps. The flat reading loaded the slice's last
+buffer (rebuffer1434) with 0.77 fF, the pin capacitance of its two loads at
+the top, and no wire at all, where the top's SPEF gives that net 9.42 fF.
+
+The flat session read each slice's SPEF with read_spef -path and the top's
+SPEF after it. Each net that crosses a slice's edge then kept only the top's
+half of its network, whose driver is the slice's pin, a hierarchical pin in
+the flat netlist, so the driver inside the slice saw no wire on either side
+(the timer lists 2,796 partly annotated drivers, every boundary net with
+wire on both sides). Top drivers into a slice lost the slice's half the same
+way, and so did the clock nets into the slices.
+
+The flat check now reads one SPEF a corner that ``scripts/flat_spef.py``
+stitches from the top's and the four slices', with each boundary net joined
+at the slice pin (commit a9c53ea). On the databases of top_signoff_whole_3:
+
+.. list-table:: Flat timing, split and stitched parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Split (own_checks_1)
+     - Stitched
+   * - Traced path, hold at FF
+     - +1.6 ps
+     - +22.5 ps (view-based +23.3 ps)
+   * - Worst hold at FF, func
+     - +1.6 ps
+     - +5.4 ps, slot2_req_data[33] to u_slot2.entry_data[2][33]
+   * - Worst hold at FF, shift
+     - +1.6 ps
+     - +8.2 ps, slot1_rsp_ready to u_slot1.taken_entry[2]
+   * - Worst setup at SS, func
+     - +36.6 ps
+     - +36.6 ps
+   * - Cross-slice cancel at SS
+     - +90.4 ps
+     - +62.4 ps
+   * - Register bus to slice 3 at SS
+     - not reported
+     - +174.9 ps
+   * - Worst data transition at SS
+     - below 90 ps
+     - 131.7 ps, on tie-low csr_rdata outputs of the slices
+
+On the traced path the capture clock, the common path and the derates are
+the same in both readings. The 0.8 ps left is on the launch side: the view
+charges its output arc with the lumped 11.6 fF, where the flat cells drive
+the distributed wire. The worst flat hold is now on an input port, whose
+budget counts from a register near the mean clock arrival; the flat reading
+takes that mean over the slices' registers too, so the port figures of the
+two readings differ by the reference register that each picks.
+
+The hand-off should trust the view-based figures of sign-off for the
+block's own paths, since the stitched flat reading now agrees with them on
+the boundary nets within 1 ps, and it takes the port budgets as the
+integration notes give them. The transitions above 90 ps are on nets that a
+tie cell holds at 0 through small buffers; they never switch, and they are
+listed as missed in the grade report's flat column.
+
 Not done
 --------
 
