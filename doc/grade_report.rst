@@ -29,17 +29,17 @@ flat column counts the top's tree and four copies of the slice's.
      - >= 0
      - 6.5
      - 6.7 (estimate)
-     - 1.6
+     - 5.4
    * - Hold slack at FF, scan shift (ps)
      - >= 0
      - 4.9
      - 13.8
-     - 1.6
+     - 8.2
    * - Worst data transition at SS (ps)
      - <= 90
      - 74.6
      - 85.0
-     - 85.0
+     - 131.7 (missed)
    * - Worst clock transition at SS (ps)
      - <= 60
      - 58.2
@@ -68,4 +68,4 @@ flat column counts the top's tree and four copies of the slice's.
    * - Flat
      - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 0155f189e71c), slices from sign-off run build/signoff/lsu_slice
    * - Scripts
-     - commit 35018af19ff7
+     - commit 6b0f991a20e8 with local changes

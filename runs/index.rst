@@ -279,6 +279,33 @@ without macros. Each run has a record below the table.
      - n/a
      - 0
      - 12,772
+   * - scan_order_trial
+     - alnair_lsu
+     - GDS, scan chains stitched again by the clock tree (not taken)
+     - +29.3
+     - 0
+     - +9.5
+     - 0 edges
+     - 0
+     - 12,745
+   * - slice_signoff_whole_6
+     - lsu_slice
+     - sign-off in the release candidate, SIGNOFF PASS
+     - +23.6
+     - 0
+     - +6.5
+     - n/a
+     - 0
+     - 3,060
+   * - top_signoff_whole_4
+     - alnair_lsu
+     - sign-off in the release candidate, SIGNOFF PASS
+     - +31.7
+     - 0
+     - +6.7
+     - n/a
+     - 0
+     - 12,772
 
 Records
 -------
@@ -323,3 +350,9 @@ Records
 - ``own_checks_1.rst``: the project's own checks on both signed-off levels.
 - ``slice_signoff_whole_5.rst``: the slice signed off again on the GDS
   streamed without dates, and its three surviving mutants.
+- ``top_hold.rst``: the top's hold buffers by class and cause, the trace of
+  flat against view-based hold, and the scan-order trial.
+- ``mutant_proofs.rst``: the proofs of the top's surviving mutants.
+- ``release_candidate_1.rst``: ``make signoff`` from a clean clone of
+  commit 6b0f991, with slice_signoff_whole_6, top_signoff_whole_4 and
+  own_checks_2, the bump model and the hand-off readback.

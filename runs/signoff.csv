@@ -7,6 +7,7 @@ alnair_lsu,bench_sustained_accesses_per_cycle,4.037
 alnair_lsu,cell_area_um2,12771.7
 alnair_lsu,core_area_um2,136287
 alnair_lsu,die_area_um2,138214
+alnair_lsu,die_aspect_ratio,3.5
 alnair_lsu,excepted_endpoints,546
 alnair_lsu,exceptions,18
 alnair_lsu,hold_slack_ns,0.006697
@@ -26,6 +27,7 @@ lsu_slice,bench_sustained_accesses_per_cycle,4.037
 lsu_slice,cell_area_um2,3060.25
 lsu_slice,core_area_um2,9797.76
 lsu_slice,die_area_um2,10231.7
+lsu_slice,die_aspect_ratio,1.18605
 lsu_slice,excepted_endpoints,0
 lsu_slice,exceptions,2
 lsu_slice,hold_slack_ns,0.006474

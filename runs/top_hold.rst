@@ -79,7 +79,7 @@ unchanged.
 
    * - Figure
      - top_route_39 (placement order)
-     - Tree order (scratch run)
+     - Tree order (scan_order_trial)
    * - Hold buffers after the clock stage
      - 4,561
      - 3,564
