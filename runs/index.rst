@@ -356,3 +356,4 @@ Records
 - ``release_candidate_1.rst``: ``make signoff`` from a clean clone of
   commit 6b0f991, with slice_signoff_whole_6, top_signoff_whole_4 and
   own_checks_2, the bump model and the hand-off readback.
+- ``slice_release_1.rst``: the slice's release bars, which passed.
