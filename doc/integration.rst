@@ -507,9 +507,9 @@ the mean clock arrival.
      - in
      - 41
      - 625 ps
-   * - csr_rdata[31:0]
+   * - csr_rdata_high[9:0], csr_rdata_low[9:0]
      - out
-     - 32
+     - 20
      - 625 ps
    * - scan_en, scan_in[3:0]
      - in
@@ -520,7 +520,7 @@ the mean clock arrival.
      - 4
      - 625 ps
 
-The slice has 712 signal pins. The request inputs and the response and
+The slice has 700 signal pins. The request inputs and the response and
 resolution outputs are straight from and into flops, so the slice needs
 little of its share on those paths.
 
@@ -564,7 +564,9 @@ squash_valid[i] is that lane's res reject.
      - slice 2 a, b
 
 csr_valid is a one-cycle pulse, sent only to the slice that owns the queue
-(queue q goes to slice q[1:0] as local queue q >> 2). csr_rdata is registered
-one edge after the request and holds until the next read, so the top samples
-it two edges after the request or later. The slice's scan outputs are tied
+(queue q goes to slice q[1:0] as local queue q >> 2). The read data is
+registered one edge after the request and holds until the next read, so the
+top samples it two edges after the request or later. csr_rdata_high and
+csr_rdata_low carry bits 25:16 and 9:0 of the register word, and the top
+fills the other bits with 0. The slice's scan outputs are tied
 low in its RTL and its four chains are stitched in its layout.

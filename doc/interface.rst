@@ -297,7 +297,8 @@ Address map
      - [9:0] lines held.
 
 Every other address reads 0 and ignores writes, and so do read-only
-registers on a write.
+registers on a write. Bits that no field names read 0, and writes to them
+are ignored.
 
 Queues. Each slice holds 512 lines, and each of its queues owns the lines
 [base, base + size) of its slice. After reset, local queue i of a slice has

@@ -364,9 +364,17 @@ was.
 
 The csr bus is registered at the slice input at edge n, with csr_valid a
 one-cycle pulse to the slice that owns the queue. A write takes effect at edge
-n + 1, so the loop in cycle n to n + 1 rejects ops to that queue. csr_rdata is
-registered at edge n + 1 and holds until the next read, and the top samples
-it at edge n + 2 or later.
+n + 1, so the loop in cycle n to n + 1 rejects ops to that queue. The read
+data is registered at edge n + 1 and holds until the next read, and the top
+samples it at edge n + 2 or later.
+
+A slice returns only the 20 bits of a register word that hold state, on
+csr_rdata_high (word bits 25:16) and csr_rdata_low (word bits 9:0). The
+other 12 bits read 0 by definition, and the top fills them in beside its
+read multiplexer. A constant output would otherwise be carried across the
+top by the slice's tie cell, which no sign-off level times, because the
+slice's timing view has no arc for it. Timed flat, such a net reached 131.7 ps
+of transition at SS (own_checks_2), against the grade's 90 ps on data nets.
 
 Scan
 ----

@@ -425,7 +425,16 @@ module alnair_lsu
   logic [NUM_SLICES-1:0][TAG_WIDTH-1:0]    rsp_b_tag;
   logic [NUM_SLICES-1:0]                   rsp_b_hit;
   logic [NUM_SLICES-1:0][DATA_WIDTH-1:0]   rsp_b_data;
+  logic [NUM_SLICES-1:0][9:0]              csr_rdata_high;
+  logic [NUM_SLICES-1:0][9:0]              csr_rdata_low;
   logic [NUM_SLICES-1:0][31:0]             csr_rdata;
+
+  // A slice returns only bits 25:16 and 9:0 of a register word, the ones
+  // that hold state; the other bits are 0 by definition and are filled in
+  // here, so that no constant is carried across the top's wires.
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_csr_rdata
+    assign csr_rdata[slice] = {6'd0, csr_rdata_high[slice], 6'd0, csr_rdata_low[slice]};
+  end
 
   // SQUASH WIRING
   // Lanes 2j and 2j+1 of a slice are lanes A and B of the j-th other slice
@@ -501,7 +510,8 @@ module alnair_lsu
     .csr_queue     (csr_queue),
     .csr_register  (csr_register),
     .csr_wdata     (csr_wdata),
-    .csr_rdata     (csr_rdata[0]),
+    .csr_rdata_high(csr_rdata_high[0]),
+    .csr_rdata_low (csr_rdata_low[0]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
     .scan_out      (scan_out[3:0])
@@ -553,7 +563,8 @@ module alnair_lsu
     .csr_queue     (csr_queue),
     .csr_register  (csr_register),
     .csr_wdata     (csr_wdata),
-    .csr_rdata     (csr_rdata[1]),
+    .csr_rdata_high(csr_rdata_high[1]),
+    .csr_rdata_low (csr_rdata_low[1]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:4]),
     .scan_out      (scan_out[7:4])
@@ -605,7 +616,8 @@ module alnair_lsu
     .csr_queue     (csr_queue),
     .csr_register  (csr_register),
     .csr_wdata     (csr_wdata),
-    .csr_rdata     (csr_rdata[2]),
+    .csr_rdata_high(csr_rdata_high[2]),
+    .csr_rdata_low (csr_rdata_low[2]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[11:8]),
     .scan_out      (scan_out[11:8])
@@ -657,7 +669,8 @@ module alnair_lsu
     .csr_queue     (csr_queue),
     .csr_register  (csr_register),
     .csr_wdata     (csr_wdata),
-    .csr_rdata     (csr_rdata[3]),
+    .csr_rdata_high(csr_rdata_high[3]),
+    .csr_rdata_low (csr_rdata_low[3]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:12]),
     .scan_out      (scan_out[15:12])

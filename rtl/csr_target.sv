@@ -11,7 +11,8 @@ module csr_target
   input  logic [1:0]                                    csr_register,
   input  logic [LINE_WIDTH-1:0]                         csr_base,
   input  logic [COUNT_WIDTH-1:0]                        csr_size,
-  output logic [31:0]                                   csr_rdata,
+  output logic [9:0]                                    csr_rdata_high,
+  output logic [9:0]                                    csr_rdata_low,
 
   input  logic [QUEUES_PER_SLICE-1:0][LINE_WIDTH-1:0]  queue_base,
   input  logic [QUEUES_PER_SLICE-1:0][COUNT_WIDTH-1:0] queue_size,
@@ -89,6 +90,10 @@ module csr_target
     end
   end
 
-  assign csr_rdata = {6'd0, held_high, 6'd0, held_low};
+  // Only the bits that hold state leave the slice: the register word's other
+  // bits are 0 by definition, and the top fills them in, so that no constant
+  // crosses the slice's edge.
+  assign csr_rdata_high = held_high;
+  assign csr_rdata_low = held_low;
 
 endmodule

@@ -53,7 +53,8 @@ module lsu_slice
   // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0]                          csr_wdata,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [31:0]                          csr_rdata,
+  output logic [9:0]                           csr_rdata_high,  // register word bits 25:16
+  output logic [9:0]                           csr_rdata_low,   // register word bits 9:0
 
   input  logic                                 scan_en,
   // verilator lint_off UNUSEDSIGNAL
@@ -148,7 +149,8 @@ module lsu_slice
     .csr_register  (csr_register),
     .csr_base      (csr_wdata[LINE_WIDTH-1:0]),
     .csr_size      (csr_wdata[16 +: COUNT_WIDTH]),
-    .csr_rdata     (csr_rdata),
+    .csr_rdata_high(csr_rdata_high),
+    .csr_rdata_low (csr_rdata_low),
     .queue_base    (queue_base),
     .queue_size    (queue_size),
     .queue_head    (queue_head),

@@ -79,7 +79,8 @@ module reset_slice_tb;
     .csr_queue     ('0),
     .csr_register  ('0),
     .csr_wdata     ('0),
-    .csr_rdata     (),
+    .csr_rdata_high(),
+    .csr_rdata_low (),
     .scan_en       (1'b0),
     .scan_in       ('0),
     .scan_out      ()

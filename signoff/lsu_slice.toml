@@ -71,11 +71,6 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
 [[allow]]
-what = "constant_output"
-names = ["csr_rdata[10]", "csr_rdata[11]", "csr_rdata[12]", "csr_rdata[13]", "csr_rdata[14]", "csr_rdata[15]", "csr_rdata[26]", "csr_rdata[27]", "csr_rdata[28]", "csr_rdata[29]", "csr_rdata[30]", "csr_rdata[31]"]
-reason = "the slice's registers use bits 9:0 and 25:16 of the 32-bit register word (interface specification, Address map); the other read bits are 0 by definition"
-
-[[allow]]
 what = "unread_input"
 names = ["csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "QUEUE_CONFIG takes base from bits 8:0 and size from bits 25:16 (interface specification, Address map); the other write bits are ignored by definition"
