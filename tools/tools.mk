@@ -6,14 +6,14 @@ gatesyn --run-record build/$(1)/synth.run.json tools/synth.tcl $(1) build/$(1) $
 endef
 
 # LAYOUT
-# A slice output that the RTL ties to a constant has no arc in the slice's
-# timing view (STA-9716); the top reads that view as it is.
-LAYOUT_ALLOW := STA-9716
+# Every stage stops where something is dropped or guessed, with no code let
+# pass. A slice output tied to a constant would have no arc in the slice's
+# timing view (STA-9716) and stop the top's stages.
 
 # $(call layout_stage,LEVEL,STAGE[,CORNER])
 define layout_stage
 FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_CORNER=$(or $(3),slow) FLOW_HOOKS=tools/hooks \
-	laypnr -threads $(FLOW_THREADS) -no_splash --no-guess --allow $(LAYOUT_ALLOW) \
+	laypnr -threads $(FLOW_THREADS) -no_splash --no-guess \
 	--run-record build/$(1)/$(2)$(if $(3),_$(3)).run.json -log build/$(1)/$(2)$(if $(3),_$(3)).log \
 	-exit flow/run.tcl > /dev/null 2>&1 \
 	|| { tail -n 40 build/$(1)/$(2)$(if $(3),_$(3)).log; exit 1; }
@@ -25,7 +25,7 @@ TOOL_HOOKS := $(wildcard tools/hooks/*.tcl)
 # The top's timing view leaves out the path exceptions through or to its
 # pins (LPN-0006), so the view times the slices' scan ports, the resets and
 # the crossings as plain one-cycle paths. Their exceptions stay in the SDC.
-HANDOFF_ALLOW := $(LAYOUT_ALLOW),LPN-0006
+HANDOFF_ALLOW := LPN-0006
 
 # One session a level, corner and mode; an empty MODE writes the corner's
 # views.
