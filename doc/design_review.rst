@@ -289,8 +289,7 @@ the RTL does. It also left these open:
   port and resets of one domain alone were outside this review.
 
 The testbench now covers the first item at its ports, and the project's
-bench runs assert the fixed latency of the second. The rule of one op of a
-stream in each stage and the third item are still open.
+bench runs assert both parts of the second. The third item is still open.
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +329,31 @@ stream in each stage and the third item are still open.
        loop compare every loop's lane inputs with the crossbar's lane
        registers one edge earlier, in every run of ``make bench``, ``make
        bench-sim`` and CI's bench step. The sign-off's bench leaves them
-       out, because it must not reach inside the design. The rule of one op
-       of a stream in each stage is still not asserted.
+       out, because it must not reach inside the design.
+
+       The stream rule: in the same runs, monitors bound into the crossbars,
+       the pointer loops and the response stages collect the stream of every
+       valid op at each clk_core edge after reset. They cover the crossbar
+       lane registers (edge 1), the slice lane registers (edge 2), the
+       resolution and response command registers (edge 3), the response
+       read registers (edge 4), the slice response registers (edge 5) and
+       the strip's response registers (edge 6), in all slices and both
+       lanes. A run fails when one register stage holds two ops of one
+       stream, or two engine ops, because the engines share the stream
+       arbiter. A dropped op still counts in the slice lane register, where
+       its valid bit is set, and the rule holds there too.
      - Copies with one more register between the crossbar and slice 2, or
        at the inputs of every slice, fail every run on the monitors, for
        example "slice 2: the pointer loop's lane A holds valid 0, one edge
        after the crossbar's lane register held op 0 queue 1 stream 2 epoch 0
        tag 0". Before the monitors they passed +test=protocol.
+
+       A copy in which slot 1's ops carry stream 0 (``slot1_stream_of_slot0``)
+       fails eight of the eleven runs first on the rule, for example
+       "stream rule: crossbar lane register (edge 1) holds two ops of stream
+       0 (slot 0), in slice 0 lane A and slice 1 lane A" in +test=replay.
+       +test=stalls, engines and protocol fail on their own checks before
+       the two slots have ops in one stage. The copy that writes a lone op
+       into both lanes of its slice now fails every run on the rule, for
+       example "holds two ops of stream 5 (engine 1), in slice 1 lane A and
+       slice 1 lane B" in +test=random.

@@ -92,6 +92,11 @@ set faults {
         "        end else if (allocate && allocate_entry\[i\]) begin"
         "        end else if (allocate && (allocate_entry\[i\] || (i == 1 && j == 8))) begin"
     }
+    slot1_stream_of_slot0 {
+        alnair_lsu.sv
+        "    assign request_stream\[slot\] = STREAM_WIDTH'(slot);"
+        "    assign request_stream\[slot\] = STREAM_WIDTH'(slot == 1 ? 0 : slot);"
+    }
 }
 
 lassign $argv fault out_dir
