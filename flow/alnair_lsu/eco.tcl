@@ -46,6 +46,23 @@ if {$taps > 0 || ![timing_met $clock_ports] || [constant_net_violations scan_en]
     run_hook detail_route
     detailed_route {*}$detail_route_options
     stop_on_route_violations $build_dir/5_3_eco
+
+    # The rerouted nets can come out longer than repair saw them, and one
+    # round left two buffer inputs at 90.4 and 91.1 ps against the 90 ps
+    # limit. Their slew is repaired again on the new extraction, and only
+    # the nets that this changes are routed again.
+    extract_routed $build_dir/5_3_eco.spef
+    if {[limit_violations] > 0} {
+        set routed [routed_net_pins]
+        global_route -start_incremental
+        repair_design -slew_margin 10
+        detailed_placement
+        check_placement -verbose
+        destroy_changed_wires $routed
+        global_route -end_incremental
+        detailed_route {*}$detail_route_options
+        stop_on_route_violations $build_dir/5_3_eco
+    }
 } else {
     global_route -end_incremental
 }

@@ -76,6 +76,19 @@ if {[lindex [scene_slack func_slow max] 0] < 0} {
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
+    # The incremental update has three rounds against overflow, and after
+    # one repair that resized 23 cells it left one track over in one gcell
+    # beside slice 2. Nothing is routed in detail yet, so the whole route is
+    # made again with the full route's rounds, once the old markers are
+    # removed, since the new report would repeat them.
+    if {[file exists $build_dir/5_2_route.congestion.rpt]} {
+        file delete $build_dir/5_2_route.congestion.rpt
+        set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+        if {$markers ne "NULL"} {
+            odb::dbMarkerCategory_destroy $markers
+        }
+        global_route -verbose -congestion_iterations 100 -congestion_report_file $build_dir/5_2_route.congestion.rpt
+    }
     stop_on_overflow $build_dir/5_2_route.congestion.rpt
     estimate_parasitics -global_routing
 }
