@@ -49,13 +49,15 @@ if {$taps > 0 || ![timing_met $clock_ports] || [constant_net_violations scan_en]
 
     # The rerouted nets can come out longer than repair saw them, and one
     # round left two buffer inputs at 90.4 and 91.1 ps against the 90 ps
-    # limit. Their slew is repaired again on the new extraction, and only
-    # the nets that this changes are routed again.
+    # limit, and a scan_en chain at 110 ps in flat timing. Slew is repaired
+    # again on the new extraction, scan_en's nets included, and only the
+    # nets that this changes are routed again.
     extract_routed $build_dir/5_3_eco.spef
-    if {[limit_violations] > 0} {
+    if {[limit_violations] > 0 || [constant_net_violations scan_en] > 0} {
         set routed [routed_net_pins]
         global_route -start_incremental
         repair_design -slew_margin 10
+        repair_constant_nets scan_en
         detailed_placement
         check_placement -verbose
         destroy_changed_wires $routed
