@@ -374,11 +374,25 @@ Views delivered
 The hand-off views are written from the routed databases and the sign-off
 runs' parasitics (``make handoff``, after ``make signoff``). Figures that
 rest on the SRAMs' typical-only timing views are estimates. ``make
-handoff-check`` times the top's views as an integrator would and holds each
-figure to flat timing within 2 ps. On release_candidate_1 the views gave
-sign-off's figures (setup +31.6 ps at SS, hold +6.7 ps at FF), and two of
-the four figures missed the bound by 3 to 4 ps, on paths at the ports
-(runs/release_candidate_1.rst).
+handoff-check`` times the top in two readings, each in both modes with
+setup at SS and hold at FF, and holds the worst slack of the views within
+2 ps of the flat one. The readings take these files:
+
+- The views reading takes what the integrator gets, which is the top's
+  netlist and SPEF, the slice's Liberty view and the written SDC file of the
+  mode and corner.
+- The flat reading takes the top's and the four slices' netlists from the
+  sign-off runs, the SPEF that ``make flat-timing`` stitches from their
+  parasitics, and the same written SDC file.
+
+Both readings take the written SDC because each port budget in it counts
+from one named register of the top. The project's constraints, read on a
+flat design, pick that register among the slices' flops as well, so ``make
+flat-timing`` times the ports against other budgets than the integrator
+gets. The slice's view holds no path that stays inside a slice. The flat
+reading therefore leaves those paths out of its figure and reports their
+worst beside it, and the slice's sign-off and ``make flat-timing`` hold
+them.
 
 .. list-table:: Hand-off views
    :header-rows: 1

@@ -96,18 +96,28 @@ $(foreach level,$(LEVELS), \
 
 # READBACK
 # The top's hand-off views are timed as the integrator reads them, setup at
-# SS and hold at FF in both modes, and each figure must come within 2 ps of
-# flat timing (make flat-timing) on the same layout. A bad input is given by
+# SS and hold at FF in both modes, and each figure must come within 2 ps of a
+# flat reading of the same layout from the sign-off runs' netlists and the
+# SPEF that make flat-timing stitches. Both readings take the SDC files
+# written to build/handoff/alnair_lsu. The project's constraints are not
+# read here, because on a flat design their port budgets count from a
+# register that may be a slice's flop. A bad input for the views is given by
 # setting HANDOFF_SPEF_<CORNER> or HANDOFF_SDC_<MODE>_<CORNER> to a file.
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
 HANDOFF_CHECK_SESSIONS := func:slow func:fast shift:slow shift:fast
+HANDOFF_CHECK_READINGS := $(foreach scope,flat views,$(addprefix $(scope):,$(HANDOFF_CHECK_SESSIONS)))
+handoff_check_logs = $(foreach reading,$(HANDOFF_CHECK_READINGS),$(HANDOFF_CHECK_DIR)/$(subst :,_,$(reading)).log)
 
 # The own checks' verdict is reused, with its status file kept here.
 handoff-check: CHECK_DIR := $(HANDOFF_CHECK_DIR)
 handoff-check: handoff
-	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@rm -f $(HANDOFF_CHECK_DIR)/*.log $(HANDOFF_CHECK_DIR)/*.status
-	@printf '%s\n' $(HANDOFF_CHECK_SESSIONS) | xargs -P 4 -n 1 sh -c 'set -- $$(echo $$0 | tr : " "); \
-		CHECK_MODE=$$1 CHECK_CORNER=$$2 timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/handoff_check.tcl \
-		> $(HANDOFF_CHECK_DIR)/$$1_$$2.log 2>&1; echo $$? > $(HANDOFF_CHECK_DIR)/$$1_$$2.log.status'
-	@$(call check_verdict,handoff-check,$(foreach session,$(HANDOFF_CHECK_SESSIONS),$(HANDOFF_CHECK_DIR)/$(subst :,_,$(session)).log))
+	@mkdir -p $(HANDOFF_CHECK_DIR) $(TIMING_DIR)
+	@rm -f $(HANDOFF_CHECK_DIR)/*.log $(HANDOFF_CHECK_DIR)/*.status $(HANDOFF_CHECK_DIR)/*.results
+	@($(call flat_spef,slow,SS)) & ($(call flat_spef,fast,FF)) & wait
+	@printf '%s\n' $(HANDOFF_CHECK_READINGS) | xargs -P $(HANDOFF_THREADS) -n 1 sh -c 'name=$$(echo $$0 | tr : _); \
+		set -- $$(echo $$0 | tr : " "); \
+		CHECK_SCOPE=$$1 CHECK_MODE=$$2 CHECK_CORNER=$$3 CHECK_RESULTS=$(HANDOFF_CHECK_DIR)/$$name.results \
+		timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/handoff_check.tcl > $(HANDOFF_CHECK_DIR)/$$name.log 2>&1; \
+		echo $$? > $(HANDOFF_CHECK_DIR)/$$name.log.status'
+	@$(call run_step,$(HANDOFF_CHECK_DIR)/compare.log,tclsh scripts/handoff_compare.tcl $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_SESSIONS))
+	@$(call check_verdict,handoff-check,$(FLAT_SPEF_LOGS) $(handoff_check_logs) $(HANDOFF_CHECK_DIR)/compare.log)
