@@ -306,6 +306,15 @@ without macros. Each run has a record below the table.
      - n/a
      - 0
      - 12,772
+   * - slice_signoff_whole_7
+     - lsu_slice
+     - sign-off on the narrower read bus (commit 1f2e16c's RTL), SIGNOFF PASS
+     - +46.4
+     - 0
+     - +7.8
+     - n/a
+     - 0
+     - 3,091
 
 Records
 -------
@@ -357,3 +366,6 @@ Records
   commit 6b0f991, with slice_signoff_whole_6, top_signoff_whole_4 and
   own_checks_2, the bump model and the hand-off readback.
 - ``slice_release_1.rst``: the slice's release bars, which passed.
+- ``read_bus.rst``: the slice's read bus without its constant bits, the
+  top's full reroute after the route stage's repair, and the ECO stage's
+  second slew round.

@@ -103,6 +103,13 @@ flat-timing on the flow's final netlists and extraction, before sign-off):
      - 131.7 (missed)
      - 87.8
 
+Run slice_signoff_whole_7, a whole sign-off of the rebuilt slice in the
+working folder (``signoff run signoff/lsu_slice.toml -j 4``, commit 1f2e16c's
+RTL and flow), gave SIGNOFF PASS on 29 checks in 21 minutes: setup +46.4 ps
+at SS, hold +7.8 ps at FF, 30 of 30 mutants caught (20 of 20 on control),
+and its record check found all 20 recorded figures of the release candidate
+within 2%.
+
 The slice took more SLVT cells (12.7% against 5.0%, limit 28%) in the
 same flow. That was not traced. Sign-off's figures for this layout are in
 the release run's record.

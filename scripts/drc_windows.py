@@ -17,27 +17,32 @@ import klayout.db as db
 
 
 # The clip keeps every shape that touches the window whole, and the die's
-# boundary, so the window is where the drawn layers' boxes overlap.
+# boundary, so the window is taken as the median of the drawn layers' box
+# edges, which a few long rails or a lone shape do not move.
 BOUNDARY_LAYER = 235
+
+
+def median(values):
+    values = sorted(values)
+    middle = len(values) // 2
+    return values[middle] if len(values) % 2 else (values[middle - 1] + values[middle]) / 2
 
 
 def window_box(gds):
     layout = db.Layout()
     layout.read(gds)
     top = layout.top_cell()
-    window = None
+    boxes = []
     for index in layout.layer_indexes():
         if layout.get_info(index).layer == BOUNDARY_LAYER:
             continue
         shapes = db.Region(top.begin_shapes_rec(index))
-        if shapes.is_empty():
-            continue
-        box = shapes.bbox()
-        window = box if window is None else window & box
-    if window is None or window.empty():
+        if not shapes.is_empty():
+            boxes.append(shapes.bbox().to_dtype(layout.dbu))
+    if not boxes:
         raise ValueError("no drawn shapes")
-    box = window.to_dtype(layout.dbu)
-    return box.left, box.bottom, box.right, box.top
+    return (median([box.left for box in boxes]), median([box.bottom for box in boxes]),
+            median([box.right for box in boxes]), median([box.top for box in boxes]))
 
 
 def marker_count(lyrdb):
