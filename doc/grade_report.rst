@@ -22,39 +22,39 @@ flat column counts the top's tree and four copies of the slice's.
      - Flat
    * - Setup slack at SS, functional (ps)
      - >= 0
-     - 23.6
-     - 32.2
-     - 36.6 (estimate)
+     - 46.4
+     - 27.5
+     - 41.2
    * - Hold slack at FF, functional (ps)
      - >= 0
-     - 6.5
-     - 6.7 (estimate)
-     - 5.4
+     - 7.8
+     - 11.8 (estimate)
+     - 8.9
    * - Hold slack at FF, scan shift (ps)
      - >= 0
-     - 4.9
-     - 13.8
-     - 8.2
+     - 3.7
+     - 12.4
+     - 3.7
    * - Worst data transition at SS (ps)
      - <= 90
-     - 74.6
-     - 85.0
-     - 131.7 (missed)
+     - 77.2
+     - 81.5
+     - 82.7
    * - Worst clock transition at SS (ps)
      - <= 60
-     - 58.2
-     - 55.7
-     - 58.2
+     - 58.7
+     - 56.7
+     - 58.7
    * - Worst fanout
      - <= 24
-     - 23
+     - 22
      - 24
      - 24
    * - Clock wire above the final stage on its layers (%)
      - >= 90
+     - 97.5
      - 97.3
-     - 97.2
-     - 97.2
+     - 97.3
 
 .. list-table:: Runs
    :header-rows: 1
@@ -62,10 +62,10 @@ flat column counts the top's tree and four copies of the slice's.
    * - Column
      - Database
    * - lsu_slice
-     - sign-off run build/signoff/lsu_slice (netlist build/signoff/lsu_slice/layout/final.v, sha256 0f52ad7e0974)
+     - sign-off run build/signoff/lsu_slice (netlist build/signoff/lsu_slice/layout/final.v, sha256 9b3b80e8819b)
    * - alnair_lsu
-     - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 0155f189e71c)
+     - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 931854b86520)
    * - Flat
-     - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 0155f189e71c), slices from sign-off run build/signoff/lsu_slice
+     - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 931854b86520), slices from sign-off run build/signoff/lsu_slice
    * - Scripts
-     - commit 6b0f991a20e8 with local changes
+     - commit 80fb8743294c with local changes
