@@ -46,7 +46,10 @@ if {$mode eq ""} {
     if {![regexp "\"$build_dir/6_final.def\":\\s*\"$def_hash\"" $text]} {
         error "handoff: the sign-off run of $level did not read $build_dir/6_final.def as it is now"
     }
+    # The copy keeps the run's date, which would leave it older than the
+    # hashed inputs, so make would write the views again every time.
     file copy -force $signoff_spef $spef
+    file mtime $spef [clock seconds]
     read_spef $spef
 
     # TIMING VIEW
