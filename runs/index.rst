@@ -315,6 +315,24 @@ without macros. Each run has a record below the table.
      - n/a
      - 0
      - 3,091
+   * - slice_signoff_whole_8
+     - lsu_slice
+     - sign-off in the release run, SIGNOFF PASS
+     - +46.4
+     - 0
+     - +7.8
+     - n/a
+     - 0
+     - 3,091
+   * - top_signoff_whole_5
+     - alnair_lsu
+     - sign-off in the release run, SIGNOFF PASS
+     - +31.1
+     - 0
+     - +11.8
+     - n/a
+     - 0
+     - 12,806
 
 Records
 -------
@@ -369,3 +387,8 @@ Records
 - ``read_bus.rst``: the slice's read bus without its constant bits, the
   top's full reroute after the route stage's repair, and the ECO stage's
   second slew round.
+- ``release_1.rst``: ``make signoff`` from a clean clone of commit 80fb874,
+  with slice_signoff_whole_8, top_signoff_whole_5 and own_checks_3.
+- ``drc_seeds_1.rst``: the drc check of both levels with two further seeds
+  on the release database, and the windows drawn
+  (``drc_windows_release_1.txt``).
