@@ -9,9 +9,9 @@ design and its budgets in the specification. These notes describe the routed
 block as the chip sees it.
 
 Every figure names the run that made it, and runs/ keeps the record of each
-run. The figures come from the release candidate run (release_candidate_1):
-the top's whole sign-off run top_signoff_whole_4, the slice's
-slice_signoff_whole_6, and the project's own checks on both (own_checks_2).
+run. The figures come from the release run (release_1): the top's whole
+sign-off run top_signoff_whole_5, the slice's slice_signoff_whole_8, and the
+project's own checks on both (own_checks_3).
 
 Block outline
 -------------
@@ -69,21 +69,21 @@ divided or generated clocks. The chip must deliver them as follows.
      - 1,250 ps
      - 10,000 ps
      - 40 ps, 10 ps
-     - 26.0 ps, 13.0 ps
+     - 23.8 ps, 11.9 ps
    * - clk_cfg
      - 10,000 ps
      - 10,000 ps
      - 40 ps, 10 ps
-     - 29.6 ps, 14.6 ps
+     - 35.1 ps, 16.9 ps
 
 The constraints set no clock transition. They drive each clock pin from a
 BUFx2_ASAP7_75t_R, and the transitions in the table are what that driver gave
-at the pin in the timing reports of top_signoff_whole_4. A slower edge at the
+at the pin in the timing reports of top_signoff_whole_5. A slower edge at the
 pin adds to the insertion delay below, which no run has covered.
 
 Because the port budgets count from the mean arrival at the block's
 registers, the chip keeps them when it balances its own registers to that
-arrival. At SS it must therefore deliver clk_core about 469 ps ahead of the
+arrival. At SS it must therefore deliver clk_core about 489 ps ahead of the
 edge that its own registers at the slot and fabric ports see. The Liberty
 views carry the latency for this balancing.
 
@@ -95,25 +95,25 @@ views carry the latency for this balancing.
      - clk_cfg
      - Run
    * - Mean arrival at the top's registers, at SS, TT and FF
-     - 469.0, 347.7, 292.1 ps
-     - 117.5, 81.6, 64.9 ps
-     - top_signoff_whole_4
+     - 488.7, 362.3, 304.3 ps
+     - 134.9, 93.5, 74.6 ps
+     - top_signoff_whole_5
    * - Port registers off the mean arrival, at SS (worst)
-     - 19.0 ps over 7,276 registers
-     - 1.8 ps over 83 registers
-     - top_signoff_whole_4
+     - 14.6 ps over 7,277 registers
+     - 5.0 ps over 83 registers
+     - top_signoff_whole_5
    * - Skew among the top's registers
-     - 37.0 ps
+     - 30.5 ps
      -
-     - top_signoff_whole_4
+     - top_signoff_whole_5
    * - Insertion delay and skew over every flop, flat through the slices, at SS
-     - 535.3 ps, 64.7 ps over 25,392 flops
+     - 556.0 ps, 67.9 ps over 25,392 flops
      -
-     - own_checks_2
+     - own_checks_3
    * - Insertion delay and skew inside a slice, from its clock pin
-     - 182.3 ps, 37.0 ps
+     - 177.0 ps, 37.5 ps
      -
-     - slice_signoff_whole_6
+     - slice_signoff_whole_8
 
 The specification's limits are 600 ps of insertion delay from the clk_core
 pin and 100 ps of skew through the hierarchy.
@@ -210,7 +210,7 @@ every 2 um along each M9 strap of that net under the pad.
      - 1,188
 
 These feed points are those of the top's sign-off configuration in
-top_signoff_whole_4, and ``make bump-sources`` holds them to the final DEF.
+top_signoff_whole_5, and ``make bump-sources`` holds them to the final DEF.
 The chip's bumps must sit at these points or closer together, or the IR
 check must be run again on the chip's own feed points.
 
@@ -221,29 +221,29 @@ check must be run again on the chip's own feed points.
      - Drop
      - Run
    * - Top, on the bump model
-     - 1.256% (8.79 mV) on VDD and 1.21% (8.50 mV) on VSS, both in u_slice3
-     - top_signoff_whole_4
+     - 1.258% (8.81 mV) on VDD and 1.22% (8.52 mV) on VSS, both in u_slice3
+     - top_signoff_whole_5
    * - Slice, on its M6 pins
-     - 0.236% (1.65 mV), the worse rail
-     - slice_signoff_whole_6
+     - 0.201% (1.40 mV), the worse rail
+     - slice_signoff_whole_8
    * - Block, summed
-     - 1.49%
-     - own_checks_2
+     - 1.46%
+     - own_checks_3
    * - Left to the chip's grid above the bumps
-     - 0.51% (3.6 mV)
-     - 2% less own_checks_2
+     - 0.54% (3.8 mV)
+     - 2% less own_checks_3
 
 The share left to the chip holds on both rails, since VSS drops less than
 VDD at the top. The drops rest on the specification's estimated macro powers
 (3.5 mW for each fakeram_256x64 and 2.5 mW for each fakeregfile_128x64) and
-on the activity of the testbench's workload, 177.5 mW in all
-(top_signoff_whole_4), so they are estimates.
+on the activity of the testbench's workload, 178.3 mW in all
+(top_signoff_whole_5), so they are estimates.
 
 Keep-outs over the block
 ------------------------
 
 The block occupies every layer from M1 to M9 over its whole outline. Signals
-use M1 to M7 (top_signoff_whole_4 found no net above M7), the block's own
+use M1 to M7 (top_signoff_whole_5 found no net above M7), the block's own
 grid uses M1 to M7, and the supply mesh fills M8 and M9. The chip must
 therefore place and route nothing over the outline on M1 to M9. Above M9
 only the bumps and their connection to the M9 straps may be placed.
@@ -274,14 +274,14 @@ Scan
 
 Full scan is inserted in the layout, and the clock gates pass the clock
 while scan_en is high. Every one of the 25,484 flops is a scan flop on
-exactly one chain, and every scan enable comes from scan_en (own_checks_2).
+exactly one chain, and every scan enable comes from scan_en (own_checks_3).
 scan_en must be held low in functional mode, where the constraints hold it
 at 0, and scan_in may then take any value. In shift mode scan_en is high,
 both clocks run at 10 ns and both reset pins stay released. A scan output
 shows the last flop of its chain in every mode, and only a tester in shift
 mode may sample it. On an inverting chain a bit leaves scan_out inverted.
 
-.. list-table:: Scan chains (own_checks_2)
+.. list-table:: Scan chains (own_checks_3)
    :header-rows: 1
 
    * - scan_in and scan_out bits
@@ -318,7 +318,7 @@ mode may sample it. On an inverting chain a bit leaves scan_out inverted.
 The chains are stitched by location after placement, so their order and
 polarity follow the layout. The routed netlist is the reference for them.
 The own checks shifted data through all 29 chains of the routed top with
-both clocks at 10 ns (own_checks_2).
+both clocks at 10 ns (own_checks_3).
 
 Fabric input and lines never read
 ---------------------------------
@@ -346,11 +346,13 @@ What was not checked
 
 - Current density of the supply and signal wires. Sign-off lists the
   currents of its IR check without judging them, and the project does not
-  check them (top_signoff_whole_4).
+  check them (top_signoff_whole_5).
 - DRC outside the windows that the deck drew. It ran on 280 of the top's
-  1,400 windows (top_signoff_whole_4) and on 36 of the slice's 120
-  (slice_signoff_whole_6). Markers of rules that stock blocks break too
-  (442,659 at the top in 16 rules) were not judged.
+  1,400 windows (top_signoff_whole_5) and on 36 of the slice's 120
+  (slice_signoff_whole_8). Two further draws at each level found no judged
+  marker either, and the three runs together covered 484 of the top's
+  windows and 57 of the slice's (drc_seeds_1). Markers of rules that stock
+  blocks break too (439,836 at the top in 15 rules) were not judged.
 - The inside of the SRAM macros. The GDS holds no layout for
   fakeram_256x64 and fakeregfile_128x64, and DRC and LVS took them as their
   LEF pins. The kit has no LVS deck, so LVS traced metal and vias to the
@@ -358,9 +360,9 @@ What was not checked
 - Antennas, for which the kit has no rules.
 - Timing through the SRAM macros rests on their typical-only views, derated
   by 1.177 at SS, so those paths are estimates. Among the results quoted
-  here, sign-off's hold at FF (+6.7 ps, top_signoff_whole_4) and the flat
-  setup at SS (+36.6 ps, own_checks_2) end at a register file. One set of RC
-  rules served both the slow and the fast corner.
+  here, sign-off's hold at FF (+11.8 ps, top_signoff_whole_5) ends at a
+  register file. One set of RC rules served both the slow and the fast
+  corner.
 - Power and IR drop rest on estimated macro powers and leave out glitch
   power, so they are estimates.
 - Flat timing before own_checks_2 read each boundary net of a slice with
@@ -393,6 +395,13 @@ gets. The slice's view holds no path that stays inside a slice. The flat
 reading therefore leaves those paths out of its figure and reports their
 worst beside it, and the slice's sign-off and ``make flat-timing`` hold
 them.
+
+On the release run's database all four figures agreed to 0.0 ps: setup at
+SS +27.9 ps (func) and +1,065.2 ps (shift), hold at FF +11.8 ps (func) and
++12.4 ps (shift). The func setup is 3.2 ps below sign-off's +31.1 ps on the
+same path (slot3_req_valid into slot 3's entries), because the written SDC
+counts that port's budget from u_slot1.entry_data[4][60] and sign-off from
+a register of its own choosing.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -545,7 +554,7 @@ and resolution flops of another, in the same cycle. Its 1.25 ns are split as
 the other slices' squash pins, and 500 ps from the squash pin to the flops,
 setup uncertainty included. These are the res output budget of 1,000 ps and
 the squash input budget of 750 ps in the table. Timed flat through the
-slices, the path has +62.4 ps at SS (own_checks_2).
+slices, the path has +128.5 ps at SS (own_checks_3).
 
 The top wires each slice's res_a and res_b reject, stream and epoch to the
 squash inputs of the other three slices without logic. Squash lane 2j + 0 is
