@@ -392,3 +392,5 @@ Records
 - ``drc_seeds_1.rst``: the drc check of both levels with two further seeds
   on the release database, and the windows drawn
   (``drc_windows_release_1.txt``).
+- ``slice_release_2.rst``: the slice's release bars on the release run's
+  recorded figures, which passed.

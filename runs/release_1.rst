@@ -115,3 +115,60 @@ written SDC.
 
 The top's run took 12 minutes longer than the candidate's, while two DRC
 runs with other seeds shared the machine (runs/drc_seeds_1.rst).
+
+Hand-off
+--------
+
+``make handoff`` in the same clone wrote 17 files a level, 963 MB for the
+top and 170 MB for the slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - alnair_lsu
+     - lsu_slice
+   * - GDS
+     - 343.5 MB
+     - 40.7 MB
+   * - Abstract LEF
+     - 261 kB
+     - 113 kB
+   * - Netlist, without and with supply pins
+     - 12.2 MB, 14.6 MB
+     - 3.3 MB, 4.0 MB
+   * - Liberty, slow, typical and fast
+     - 4.3, 4.4 and 4.4 MB
+     - 2.0, 2.0 and 2.1 MB
+   * - SPEF, slow, typical and fast (one extraction)
+     - 207.2 MB each
+     - 40.6 MB each
+   * - SDC, func and shift at each corner
+     - six files of 0.67 to 0.69 MB
+     - six files of 0.32 to 0.33 MB
+   * - README.rst
+     - 4.5 kB
+     - 4.5 kB
+
+It wrote both levels' views in 136 s, and a
+second call found every view current and wrote nothing (2 s), since the
+copied SPEF now takes the time of the copy. ``make handoff-check`` then
+passed in 466 s, with both readings on the written SDC::
+
+    ok   hand-off alnair_lsu func SS: setup WNS 27.9 ps on the views, 27.9 ps flat, 0.0 ps apart (limit 2 ps)
+    ok   hand-off alnair_lsu func FF: hold WNS 11.8 ps on the views, 11.8 ps flat, 0.0 ps apart (limit 2 ps)
+    ok   hand-off alnair_lsu shift SS: setup WNS 1065.2 ps on the views, 1065.2 ps flat, 0.0 ps apart (limit 2 ps)
+    ok   hand-off alnair_lsu shift FF: hold WNS 12.4 ps on the views, 12.4 ps flat, 0.0 ps apart (limit 2 ps)
+    handoff-check: PASS
+
+The func setup on the views is 3.2 ps below sign-off's +31.1 ps on the same
+path, because the written SDC counts slot3_req_valid's budget from
+u_slot1.entry_data[4][60], where sign-off picks its own reference register.
+The flat reading's worst paths inside a slice, which the views cannot hold,
+were +9.7 ps of hold at FF in both modes (u_slice0, res_a_stream[1] to
+res_b_stream[1]). With slot3_req_valid's budget raised from 500 to 505 ps in
+a copy of the func SS SDC (HANDOFF_SDC_FUNC_SLOW), the check failed::
+
+    FAIL hand-off alnair_lsu func SS: setup WNS 22.9 ps on the views, 27.9 ps flat, 5.0 ps apart (limit 2 ps); ... the views read /var/cache/alnair-lsu/bad_func_slow.sdc
+    handoff-check: FAIL
+
