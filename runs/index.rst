@@ -394,3 +394,5 @@ Records
   (``drc_windows_release_1.txt``).
 - ``slice_release_2.rst``: the slice's release bars on the release run's
   recorded figures, which passed.
+- ``top_release_1.rst``: the top's release bars on the release run's
+  recorded figures, which passed.

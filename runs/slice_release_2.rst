@@ -15,6 +15,6 @@ on 29 checks::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS lsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The record check found all 20 recorded figures within 2% of
-runs/signoff.csv, and its report marks the run as a release run with
+The record check found all 18 figures that the slice records within 2% of
+runs/signoff.csv (20 items with the two counts of missing figures), and its report marks the run as a release run with
 nothing left unrun. signoff/pending was empty, so nothing was open.
