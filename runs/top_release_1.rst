@@ -7,7 +7,8 @@ commit ee0c3ab. That commit holds in runs/signoff.csv the figures that
 top_signoff_whole_5 recorded (commit 0d852b7) and changes no layout input
 after 80fb874, so the run read the release run's final DEF and GDS, and its
 levels check read the slice's run of the same clone. It took 10,265 s,
-beside the slice's release run for its first 21 minutes, and ended with
+beside the slice's release run for its first 21 minutes and beside the
+hand-off runs and a CI run later, and ended with
 SIGNOFF PASS on 30 checks::
 
     PASS  drc          3 of 3 items passed, 2704 s
@@ -20,5 +21,5 @@ SIGNOFF PASS on 30 checks::
     SIGNOFF PASS alnair_lsu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The record check found all 20 figures that the top records within 2% of
-runs/signoff.csv (22 items with the two counts of missing figures), and its report marks the run as a release run with
-nothing left unrun. signoff/pending was empty, so nothing was open.
+runs/signoff.csv (22 items with the two counts of missing figures), and
+its report marks the run as a release run with nothing left unrun. signoff/pending was empty, so nothing was open.
