@@ -549,12 +549,14 @@ little of its share on those paths.
 
 The cancel path is the one budget that spans both levels. It starts at a
 resolution flop of one slice and ends at the state, bank command, response
-and resolution flops of another, in the same cycle. Its 1.25 ns are split as
-250 ps from the clock to the source slice's res pin, 500 ps across the top to
-the other slices' squash pins, and 500 ps from the squash pin to the flops,
-setup uncertainty included. These are the res output budget of 1,000 ps and
-the squash input budget of 750 ps in the table. Timed flat through the
-slices, the path has +128.5 ps at SS (own_checks_3).
+and resolution flops of another, in the same cycle. The top bounds it at
+1,110 ps, the 1,250 ps cycle less 40 ps of setup uncertainty and 100 ps of
+skew through the hierarchy. After the same 40 ps, the res output budget of
+1,000 ps in the table leaves the source slice 210 ps from the clock to its
+res pin, and the squash input budget of 750 ps leaves the other slice 460 ps
+from its squash pin to the flops. The top's wiring between the pins therefore
+has 440 ps. Timed flat through the slices, the path has +128.5 ps at SS
+(own_checks_3).
 
 The top wires each slice's res_a and res_b reject, stream and epoch to the
 squash inputs of the other three slices without logic. Squash lane 2j + 0 is

@@ -35,10 +35,11 @@ Clocks and resets
        synchronized by two clk_cfg flops.
 
 The synchronized reset is asserted two or three clock edges after the pin
-falls and released two clock edges after the pin rises. Each reset pin must
-stay low for at least three clk_cfg cycles with both clocks running, because
-it also reaches the register port's half in the other domain. While a domain
-is in reset, no port of that domain accepts a transfer: slotN_req_ready,
+falls and released two clock edges after the pin rises. clk_cfg may stop
+between accesses, but both clocks must run while a reset pin is low. Each
+reset pin must stay low for at least three clk_cfg cycles, because it also
+reaches the register port's half in the other domain. While a domain is in
+reset, no port of that domain accepts a transfer: slotN_req_ready,
 fab_in_tready and cfg_ack are low, and slotN_rsp_valid and fab_out_tvalid are
 low. Ready and valid fall one edge after the synchronized reset is asserted;
 a transfer accepted between the pin's fall and that edge is lost with
@@ -97,6 +98,9 @@ rising edge of clk_core where valid and ready are both high.
      - 128
      - Registered. The popped line; zero when rsp_hit is clear.
 
+A request may be withdrawn or changed until it is accepted. An offered
+response, with rsp_hit and rsp_data, holds until it is taken.
+
 Every accepted pop gets exactly one response, and responses come back in the
 order of their requests on that slot. A push gets no response. Once accepted,
 a push always takes effect; the slot cannot cancel it.
@@ -125,8 +129,10 @@ therefore in different slices, and four slots that use four consecutive queues
 never meet in a slice. Where Q is not a power of two, queue numbers Q to
 2^QW - 1 name no queue. An op to such a number never reaches a slice: a push
 is dropped and counted in DROPPED_PUSHES, a pop (predicated or not) returns
-at once in order with rsp_hit clear and zero data, and register reads of it
-return 0. At QUEUES_PER_SLICE = 32 every queue number exists.
+rsp_hit clear and zero data, and register reads of it return 0. The pop's
+response follows those of the slot's earlier pops, and is offered one cycle
+after acceptance when none of them is outstanding (counted as the 7 cycles of
+a pop are). At QUEUES_PER_SLICE = 32 every queue number exists.
 
 Fabric ports
 ------------
@@ -201,8 +207,11 @@ for each engine. Lines for an engine that is not enabled fill its region and
 then stall the port.
 
 An egress engine pops lines from its queue and sends them on fab_out with
-TDEST equal to its number, in the order in which it popped them. Lines of
-different engines are interleaved in round-robin order, one line each turn.
+TDEST equal to its number, in the order in which it popped them. The round
+robin picks among engines with lines in their regions, one line each turn,
+three lines ahead of fab_out. With fab_out stalled, up to three lines wait in
+that output path beyond the egress regions of 32 lines, so an egress engine
+pops up to 35 lines.
 
 Register port
 -------------
@@ -247,7 +256,10 @@ addresses of 32-bit registers; cfg_addr[1:0] are ignored.
      - Registered. Read data, valid with cfg_ack.
 
 An access crosses to clk_core and back, and takes from 6 to 8 clk_cfg cycles
-from cfg_req to cfg_ack.
+from cfg_req to cfg_ack, counted from the clk_cfg edge after which cfg_req
+rises to the edge at which cfg_ack is sampled high. For an access that
+follows an ack at once, the count starts at the edge at which that ack was
+sampled.
 
 Address map
 ~~~~~~~~~~~
@@ -278,10 +290,12 @@ Address map
    * - 0x010C + 0x20 x k
      - ENGINE_STATUS k
      - R
-     - [15:0] lines moved since enable (pushes that took effect for
-       ingress, pops that took effect for egress), [16] busy (also while
-       egress lines wait to be sent), [17] done, [18] bad
-       queue.
+     - - [15:0] lines moved since enable, modulo 65,536 (pushes that took
+         effect for ingress, pops that took effect for egress)
+       - [16] busy: enabled and not done, or an op of the engine, or an
+         egress line that fab_out has not yet taken, still in flight
+       - [17] done
+       - [18] bad queue
    * - 0x1000 + 0x10 x q
      - QUEUE_CONFIG q
      - R/W
@@ -311,16 +325,21 @@ working but may read each other's data. A region that runs past line 511
 wraps inside the slice's 512 lines. A queue of size 0 is always full and
 always empty.
 
-Engines. ENGINE_QUEUE, ENGINE_COUNT and the direction bit are written only
-while enable is clear; writes to them while the engine is enabled are ignored.
-Setting enable clears lines moved and done and starts the engine; it refuses
-to start (enable stays clear and bad queue reads 1) when ENGINE_QUEUE names no
-queue. An engine with a count stops issuing after count lines, sets done, and
-clears busy once its last line has left (egress) or been pushed (ingress).
-Clearing enable stops new issue; up to three ops already in the stream
-arbiter may still be sent, ops already accepted by a slice complete, and busy
-stays set until they have. An ingress engine that is disabled keeps
-the lines of its region; they are pushed when it is enabled again.
+Engines. Every engine register resets to 0. ENGINE_QUEUE, ENGINE_COUNT and
+the direction bit are written only while enable is clear, and writes to them
+while the engine is enabled are ignored. Setting enable clears lines moved and
+done and starts the engine. The engine refuses to start (enable stays clear
+and bad queue reads 1) when ENGINE_QUEUE names no queue. A write of enable 1
+to an enabled engine changes nothing. Lines moved and done are cleared only
+when enable is next set, and bad queue shows whether the last write of enable
+1 to a disabled engine was refused. An engine with a count stops issuing
+after count lines and sets done when the last of them has taken effect.
+
+Clearing enable stops new issue, but up to three ops already in the stream
+arbiter may still be sent. An op that a slice rejects after enable is cleared
+is not retried: a waiting egress pop is dropped, and a waiting ingress line
+stays in its region. An ingress engine that is disabled keeps the lines of
+its region, and they are pushed when it is enabled again.
 
 Ordering and collisions
 -----------------------
@@ -386,9 +405,9 @@ Resets of one domain
        and traffic on the slot and fabric ports are not affected.
    * - An access pending when either reset is asserted
      - It is dropped, though a write may already have taken effect. If
-       cfg_req is still high once both halves are out of
-       reset, the access is started again from the beginning and
-       acknowledged once.
+       cfg_req is still high once both halves are out of reset, the access
+       is started again from the beginning and acknowledged once, within 10
+       clk_cfg cycles of the release of the later reset pin.
 
 A transfer offered in the first cycle after a reset ends is accepted as soon
 as the port's ready is high; ready rises within three cycles of the reset

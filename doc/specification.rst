@@ -180,7 +180,9 @@ on repeated M4.
 
 Each requester issues at most one op a cycle, so the peak is five 128-bit
 accesses a cycle. With queues spread over the slices the four slots sustain
-at least four (51 GB/s), which the op window below is sized for.
+at least four (51 GB/s), which the op window below is sized for. This holds
+with each slot on a slice of its own. Engine traffic in a slot's slice shares
+its banks and lowers that slot's rate.
 
 Banks
 -----
@@ -396,9 +398,9 @@ scan_en is high, and shift runs both clocks at 10 ns.
      - about 3,300
      - about 830
    * - alnair_lsu
-     - 10 on clk_core, 1 on clk_cfg
+     - 12 on clk_core, 1 on clk_cfg
      - about 8,000 and about 100
-     - about 800 and 100
+     - about 670 and 100
 
 The slice estimate counts the queue state (32 x 47 flops, 56 with the last
 line), both lane registers (292), the bank command registers and write
