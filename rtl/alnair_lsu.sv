@@ -265,6 +265,7 @@ module alnair_lsu
   logic [NUM_ENGINES-1:0][TAG_WIDTH-1:0]     egress_slot;
   logic [NUM_ENGINES-1:0]                    egress_last;
   logic [NUM_ENGINES-1:0]                    egress_sent;
+  logic [NUM_ENGINES-1:0]                    egress_held;
 
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_engine
     stream_engine u_engine (
@@ -297,7 +298,8 @@ module alnair_lsu
       .egress_ready      (egress_ready[engine]),
       .egress_slot       (egress_slot[engine]),
       .egress_last       (egress_last[engine]),
-      .egress_sent       (egress_sent[engine])
+      .egress_sent       (egress_sent[engine]),
+      .egress_held       (egress_held[engine])
     );
   end
 
@@ -357,7 +359,8 @@ module alnair_lsu
     .egress_ready         (egress_ready),
     .egress_slot          (egress_slot),
     .egress_last          (egress_last),
-    .egress_sent          (egress_sent)
+    .egress_sent          (egress_sent),
+    .egress_held          (egress_held)
   );
 
   // REQUEST CROSSBAR

@@ -35,7 +35,8 @@ module fabric_port
   input  logic [NUM_ENGINES-1:0]                  egress_ready,
   input  logic [NUM_ENGINES-1:0][TAG_WIDTH-1:0]   egress_slot,
   input  logic [NUM_ENGINES-1:0]                  egress_last,
-  output logic [NUM_ENGINES-1:0]                  egress_sent
+  output logic [NUM_ENGINES-1:0]                  egress_sent,
+  output logic [NUM_ENGINES-1:0]                  egress_held       // picked, not yet taken by fab_out
 );
 
   localparam int HALF = DATA_WIDTH / 2;
@@ -231,6 +232,25 @@ module fabric_port
   always_ff @(posedge clk) begin
     if (output_load) begin
       fab_out_tdata <= waiting_empty ? egress_read_data : waiting_data[waiting_read];
+    end
+  end
+
+  // LINES IN THE OUTPUT PATH
+  // A picked line has left its region, so the engine counts as busy through
+  // the fabric port until fab_out has taken it.
+  always_comb begin
+    egress_held = '0;
+    if (read_valid) begin
+      egress_held[read_engine] = 1'b1;
+    end
+    if (waiting_count != '0) begin
+      egress_held[waiting_engine[waiting_read]] = 1'b1;
+    end
+    if (waiting_count == 2'(WAITING_DEPTH)) begin
+      egress_held[waiting_engine[~waiting_read]] = 1'b1;
+    end
+    if (fab_out_tvalid) begin
+      egress_held[fab_out_tdest] = 1'b1;
     end
   end
 

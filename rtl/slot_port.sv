@@ -298,7 +298,9 @@ module slot_port
   // OUTPUT REGISTER
   logic [DATA_WIDTH-1:0] entry_response;
   entry_set_t            offered_entry;     // entry whose response is offered
-  entry_set_t            taken_entry;       // freed at the next edge
+  entry_set_t            taken_entry;       // freed at this edge
+
+  assign taken_entry = output_taken ? offered_entry : '0;
 
   always_comb begin
     entry_response = '0;
@@ -315,9 +317,7 @@ module slot_port
       rsp_hit <= 1'b0;
       rsp_data <= '0;
       offered_entry <= '0;
-      taken_entry <= '0;
     end else begin
-      taken_entry <= output_taken ? offered_entry : '0;
       if (output_load) begin
         rsp_valid <= candidate_valid;
         rsp_hit <= candidate_valid & candidate_hit;
@@ -332,17 +332,32 @@ module slot_port
   end
 
   // OCCUPANCY AND READY
-  // The accept and the resolution arrive late in the cycle, so each only
-  // selects between counts worked out from registers.
+  // The accept, the resolution and the response take arrive late in the
+  // cycle, so each only selects between counts worked out from registers.
+  // Any entry freed at this edge leaves room, since an accept needs
+  // req_ready and so a window that is not full.
   entry_set_t                 push_freed;
   logic                       push_free;
-  logic [OCCUPANCY_WIDTH-1:0] count_kept;
+  logic [1:0]                 freed_count;
+  logic [OCCUPANCY_WIDTH-1:0] count_less_one;
+  logic [OCCUPANCY_WIDTH-1:0] count_less_two;
   logic [OCCUPANCY_WIDTH-1:0] count_grown;
+  logic [OCCUPANCY_WIDTH-1:0] count_after_free;
 
   assign push_freed = resolved ? (resolution_entry & ~entry_pop) : '0;
   assign push_free = push_freed != '0;
-  assign count_kept = window_count - OCCUPANCY_WIDTH'(taken_entry != '0);
-  assign count_grown = count_kept + 1'b1;
+  assign freed_count = 2'(push_free) + 2'(output_taken);
+  assign count_less_one = window_count - 1'b1;
+  assign count_less_two = window_count - OCCUPANCY_WIDTH'(2);
+  assign count_grown = window_count + 1'b1;
+
+  always_comb begin
+    case (freed_count)
+      2'd0:    count_after_free = allocate ? count_grown : window_count;
+      2'd1:    count_after_free = allocate ? window_count : count_less_one;
+      default: count_after_free = allocate ? count_less_one : count_less_two;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -350,12 +365,11 @@ module slot_port
       req_ready <= 1'b0;
       dropped_push <= 1'b0;
     end else begin
+      window_count <= count_after_free;
       if (allocate) begin
-        window_count <= push_free ? count_kept : count_grown;
-        req_ready <= push_free | (count_grown < OCCUPANCY_WIDTH'(WINDOW_DEPTH));
+        req_ready <= push_free | output_taken | (count_grown < OCCUPANCY_WIDTH'(WINDOW_DEPTH));
       end else begin
-        window_count <= push_free ? count_kept - 1'b1 : count_kept;
-        req_ready <= push_free | (count_kept < OCCUPANCY_WIDTH'(WINDOW_DEPTH));
+        req_ready <= push_free | output_taken | (window_count < OCCUPANCY_WIDTH'(WINDOW_DEPTH));
       end
       dropped_push <= accept & accept_push & accept_missing;
     end

@@ -41,7 +41,8 @@ module stream_engine
   output logic                         egress_ready,
   output logic [TAG_WIDTH-1:0]         egress_slot,
   output logic                         egress_last,
-  input  logic                         egress_sent
+  input  logic                         egress_sent,
+  input  logic                         egress_held        // a line of this engine not yet taken by fab_out
 );
 
   localparam int SLOT_WIDTH = $clog2(REGION_LINES);
@@ -299,6 +300,7 @@ module stream_engine
   // STATUS
   assign busy = (enable & ~done)
               | (egress_issue_pointer != egress_send_pointer)
+              | egress_held
               | (ingress_issue_pointer != ingress_retire_pointer);
   assign control_value = {30'd0, direction, enable};
   assign queue_value = 32'(queue);

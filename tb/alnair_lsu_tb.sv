@@ -152,6 +152,7 @@ module alnair_lsu_tb;
   bit fabric_out_waiting = 0;
   logic [130:0] fabric_out_offered = '0;
   bit fabric_out_taking = 0;
+  int fabric_out_quota = -1;            // lines fab_out may still take, -1 for no limit
 
   // Reset windows in clk_core edges
   bit core_reset_watch = 0;
@@ -311,7 +312,7 @@ module alnair_lsu_tb;
       tr.edge_out++;
       fabric_out_taking = 0;
     end
-    take = !tr.fabric_out_hold && tr.rng.chance(tr.fabric_out_ready_percent);
+    take = !tr.fabric_out_hold && tr.rng.chance(tr.fabric_out_ready_percent) && fabric_out_quota != 0;
     offered = {fab_out_tlast, fab_out_tdest, fab_out_tdata};
     if ($isunknown(fab_out_tvalid)) begin
       fail("fab_out_tvalid is unknown");
@@ -323,6 +324,8 @@ module alnair_lsu_tb;
       else if (take) begin
         egress_turn(int'(fab_out_tdest));
         tr.egress_line(int'(fab_out_tdest), fab_out_tdata, fab_out_tlast);
+        if (fabric_out_quota > 0)
+          fabric_out_quota--;
       end
       fabric_out_taking = take;
       fabric_out_waiting = !take;
@@ -391,6 +394,104 @@ module alnair_lsu_tb;
         fail("fab_in_tready is not high three cycles after rst_core_n rose");
       core_reset_watch = 0;
     end
+  endfunction
+
+  // OP WINDOW MONITOR
+  // After every clk_core edge slotN_req_ready must show whether the window
+  // has room. A pop holds its entry until its response is taken, which the
+  // ports show. A push frees its entry when it takes effect, which they do
+  // not show, so the monitor counts it as held until a later pop of the same
+  // slot offers its response (ops of a slot take effect in order). With no
+  // such push the count is exact. Otherwise it is an upper bound, and only
+  // proven room (ready high) and a window full of pops (ready low) are checked.
+  localparam int WINDOW_RESET_EDGES = 4;  // ready rises within three cycles of the pin
+
+  longint window_order[NUM_SLOTS] = '{default: 0};
+  longint window_pushes[NUM_SLOTS][$];  // acceptance order of held pushes
+  longint window_pops[NUM_SLOTS][$];    // acceptance order of held pops
+  bit window_ready_seen[NUM_SLOTS] = '{default: 0};
+  bit window_response_seen[NUM_SLOTS] = '{default: 0};
+  int window_settling[NUM_SLOTS] = '{default: WINDOW_RESET_EDGES};
+  longint window_edges = 0;
+  longint window_exact_edges = 0;
+  longint window_held_edges = 0;
+  longint window_full_edges = 0;
+  longint window_mismatches = 0;
+  string window_reported_case = "";
+
+  // Transfers at the edge, from inputs that change only between edges and
+  // outputs read at the falling edge before
+  always @(posedge clk_core) begin
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      if (rst_core_n !== 1'b1) begin
+        window_pushes[slot].delete();
+        window_pops[slot].delete();
+        continue;
+      end
+      if (window_response_seen[slot]) begin
+        while (window_pushes[slot].size() > 0 && window_pops[slot].size() > 0 &&
+               window_pushes[slot][0] < window_pops[slot][0])
+          void'(window_pushes[slot].pop_front());
+        if (slot_rsp_ready[slot] === 1'b1 && window_pops[slot].size() > 0)
+          void'(window_pops[slot].pop_front());
+      end
+      if (window_ready_seen[slot] && slot_req_valid[slot] === 1'b1) begin
+        window_order[slot]++;
+        if (slot_req_op[slot] == OP_PUSH)
+          window_pushes[slot].push_back(window_order[slot]);
+        else
+          window_pops[slot].push_back(window_order[slot]);
+      end
+    end
+  end
+
+  always @(negedge clk_core) begin
+    int held;
+    int pops;
+    logic expected;
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      held = window_pushes[slot].size() + window_pops[slot].size();
+      pops = window_pops[slot].size();
+      if (rst_core_n !== 1'b1) begin
+        window_settling[slot] = WINDOW_RESET_EDGES;
+      end else if (window_settling[slot] > 0) begin
+        window_settling[slot]--;
+      end else if (held < WINDOW_DEPTH || pops >= WINDOW_DEPTH) begin
+        expected = held < WINDOW_DEPTH;
+        window_edges++;
+        if (held == pops)
+          window_exact_edges++;
+        if (held > 0)
+          window_held_edges++;
+        if (!expected)
+          window_full_edges++;
+        if (slot_req_ready[slot] !== expected) begin
+          window_mismatches++;
+          // The first mismatch of each case is enough to find the cause.
+          if (window_reported_case != bench_log::case_name) begin
+            window_reported_case = bench_log::case_name;
+            if (held == pops)
+              fail($sformatf("slot %0d: slotN_req_ready is %b after an edge that left %0d of %0d window entries in use",
+                             slot, slot_req_ready[slot], held, WINDOW_DEPTH));
+            else
+              fail($sformatf("slot %0d: slotN_req_ready is %b after an edge that left at most %0d of %0d window entries in use (%0d pops)",
+                             slot, slot_req_ready[slot], held, WINDOW_DEPTH, pops));
+          end
+        end
+      end
+      window_ready_seen[slot] = slot_req_ready[slot] === 1'b1;
+      window_response_seen[slot] = slot_rsp_valid[slot] === 1'b1;
+    end
+  end
+
+  function automatic void window_report();
+    $display("op window: %0d slot edges checked, %0d exact, %0d with ops held, %0d with a full window, %0d mismatches",
+             window_edges, window_exact_edges, window_held_edges, window_full_edges, window_mismatches);
+    if (window_mismatches > 0)
+      fail($sformatf("op window: slotN_req_ready disagreed with the window's occupancy at %0d slot edges",
+                     window_mismatches));
+    else if (window_edges == 0 || (tr.total_slot > 0 && window_held_edges == 0))
+      fail($sformatf("op window: %0d slot edges checked, %0d with ops held", window_edges, window_held_edges));
   endfunction
 
   // REGISTER HOST
@@ -817,6 +918,7 @@ module alnair_lsu_tb;
       $display("register accesses held cfg_req for %0d to %0d clk_cfg cycles up to the ack", cfg_latency_low,
                cfg_latency_high);
     lane_latency::report(tr.total_slot + tr.total_in > 0);
+    window_report();
     $display("cases run %0d, failed %0d, errors %0d", case_count, cases_failed, bench_log::errors);
     if (bench_log::errors == 0)
       $display("BENCH PASS");
@@ -1202,6 +1304,79 @@ module alnair_lsu_tb;
     case_end();
   endtask
 
+  // ROOM AFTER A TAKEN RESPONSE
+  // Slot 0 offers predicated pops of an empty queue in every cycle with
+  // rsp_ready low, so pops 0 to 9 fill the window at edges 0 to 9 (counted
+  // from the first accept). One response is taken at edge 25, which leaves
+  // room after that edge, so pop 10 must be accepted at edge 26. Two more
+  // are taken at edges 30 and 31. Pop 11 then goes in at edge 31, beside the
+  // second take with 9 ops in use, and pop 12 at edge 32.
+  task automatic window_ready_after_take();
+    int queue;
+    int waited;
+    longint mark;
+    longint first;
+    longint take_first;
+    longint take_last;
+    longint accepted[$];
+
+    queue = queue_of(0, 0);
+    tr.rsp_hold[0] = 1;
+    mark = tr.accepted_pops[0];
+    for (int index = 0; index < 16; index++)
+      tr.pop(0, queue, OP_POP_PREDICATED, 0);
+    waited = 0;
+    while (tr.accepted_pops[0] == mark && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (tr.accepted_pops[0] == mark) begin
+      fail("slot 0 accepted no pop");
+      return;
+    end
+    first = tr.outstanding[0][0].accept_cycle;
+    wait_cycles(12);
+    for (int index = 0; index < tr.outstanding[0].size(); index++)
+      accepted.push_back(tr.outstanding[0][index].accept_cycle - first);
+    for (int index = 0; index < WINDOW_DEPTH; index++)
+      if (index >= accepted.size() || accepted[index] != index)
+        fail($sformatf("slot 0: pop %0d of a pop in every cycle was accepted at edge %0d, expected %0d", index,
+                       index < accepted.size() ? accepted[index] : -1, index));
+
+    // One take at edge 25, then two at edges 30 and 31
+    wait_cycles(11);
+    tr.rsp_hold[0] = 0;
+    wait_cycles(1);
+    tr.rsp_hold[0] = 1;
+    take_first = tr.last_response_edge[0] - first;
+    wait_cycles(4);
+    tr.rsp_hold[0] = 0;
+    wait_cycles(2);
+    tr.rsp_hold[0] = 1;
+    take_last = tr.last_response_edge[0] - first;
+    wait_cycles(12);
+    if (take_first != 25 || take_last != 31 || tr.responses[0] != mark + 3)
+      fail($sformatf("slot 0: the bench took %0d responses, the first at edge %0d and the last at edge %0d, expected 3 at 25, 30 and 31",
+                     tr.responses[0] - mark, take_first, take_last));
+
+    // Pops 3 onwards are still outstanding
+    accepted.delete();
+    for (int index = 0; index < tr.outstanding[0].size(); index++)
+      accepted.push_back(tr.outstanding[0][index].accept_cycle - first);
+    if (accepted.size() < 10) begin
+      fail($sformatf("slot 0: %0d pops held in the window after three takes, expected 10", accepted.size()));
+    end else begin
+      if (accepted[7] != 26)
+        fail($sformatf("slot 0: with the window full, the response taken at edge 25 let pop 10 in at edge %0d, expected 26",
+                       accepted[7]));
+      if (accepted[8] != 31 || accepted[9] != 32)
+        fail($sformatf("slot 0: after the responses taken at edges 30 and 31, pops 11 and 12 were accepted at edges %0d and %0d, expected 31 and 32",
+                       accepted[8], accepted[9]));
+    end
+    tr.rsp_hold[0] = 0;
+    settle();
+  endtask
+
   // STALLS, PREDICATED POPS, FULL PUSHES, WRAP AND THE OP WINDOW
   task automatic test_stalls();
     int empty_queue;
@@ -1357,6 +1532,10 @@ module alnair_lsu_tb;
     settle();
     for (int slot = 0; slot < NUM_SLOTS; slot++)
       tr.rsp_ready_percent[slot] = 100;
+    case_end();
+
+    case_begin("window_ready_after_take");
+    window_ready_after_take();
     case_end();
   endtask
 
@@ -2652,6 +2831,88 @@ module alnair_lsu_tb;
     end
   endtask
 
+  // BUSY WITH LINES IN THE OUTPUT PATH
+  // Up to three popped lines wait beyond an egress region, in the fabric
+  // port's read stage, waiting entries and output register. With fab_out
+  // stalled a round leaves the engine's last 1 to 3 lines there, after a
+  // count of 1 to 3, after a count of 10 of which fab_out took the first
+  // lines, or after a count of 0 and a disable. The engine must read busy
+  // until fab_out has taken the last of them, which the round then lets it
+  // do one line at a time.
+  localparam int BUSY_WAIT = 110;
+
+  task automatic busy_round(int engine, int queue, int count, int stalled);
+    int lines;
+    int taken;
+    int moved;
+    bit done;
+    string what;
+    what = count == 0 ? $sformatf("egress engine %0d disabled with %0d %s for fab_out", engine, stalled,
+                                  stalled == 1 ? "line" : "lines")
+                      : $sformatf("egress engine %0d after a count of %0d with %0d %s for fab_out", engine, count,
+                                  stalled, stalled == 1 ? "line" : "lines");
+    moved = count == 0 ? stalled : count;
+    done = count != 0;
+    taken = moved - stalled;
+
+    // A count leaves one spare line in the queue
+    lines = count == 0 ? stalled : count + 1;
+    for (int line = 0; line < lines; line++)
+      tr.push(line % NUM_SLOTS, queue);
+    settle();
+    fabric_out_quota = taken;
+    engine_write(engine, 8, 32'(count));
+    engine_write(engine, 0, 32'h3);
+    wait_cycles(BUSY_WAIT);
+    if (count == 0) begin
+      engine_stop(engine);
+      wait_cycles(BUSY_WAIT);
+    end
+
+    if (tr.engine_lines_out[engine] != taken)
+      fail($sformatf("%s: fab_out took %0d lines, expected %0d", what, tr.engine_lines_out[engine], taken));
+    if (fab_out_tvalid !== 1'b1 || fab_out_tdest !== 2'(engine))
+      fail($sformatf("%s: fab_out offers valid %b dest %0d, expected a line of the engine", what, fab_out_tvalid,
+                     fab_out_tdest));
+    cfg_expect(engine_address(engine, 12), status_value(moved, 1, done), {what, " ENGINE_STATUS"});
+    cfg_expect(queue_address(queue, 8), 32'(lines - moved), {what, " QUEUE_COUNT"});
+
+    // Release one line at a time
+    for (int line = 1; line <= stalled; line++) begin
+      fabric_out_quota = 1;
+      wait_engine_lines(engine, taken + line, 200);
+      wait_cycles(20);
+      cfg_expect(engine_address(engine, 12), status_value(moved, line < stalled, done),
+                 $sformatf("%s, %0d taken, ENGINE_STATUS", what, line));
+    end
+    fabric_out_quota = -1;
+    if (count != 0)
+      engine_stop(engine);
+    tr.sb.engine_consumer[queue] = 0;
+    for (int line = 0; line < lines - moved; line++)
+      tr.pop(engine, queue, OP_POP, 1);
+    settle();
+    tr.sb.engine_consumer[queue] = 1;
+  endtask
+
+  task automatic engine_busy_output_path();
+    int queue;
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      queue = queue_of((engine + 1) % NUM_SLICES, 12);
+      engine_write(engine, 0, 32'h2);
+      engine_write(engine, 4, 32'(queue));
+      tr.sb.engine_consumer[queue] = 1;
+      for (int stalled = 1; stalled <= 3; stalled++)
+        busy_round(engine, queue, stalled, stalled);
+      for (int stalled = 1; stalled <= 3; stalled++)
+        busy_round(engine, queue, 10, stalled);
+      for (int stalled = 1; stalled <= 3; stalled++)
+        busy_round(engine, queue, 0, stalled);
+      engine_write(engine, 0, 32'h0);
+      tr.sb.engine_consumer[queue] = 0;
+    end
+  endtask
+
   task automatic test_engines();
     logic [31:0] value;
     int queue;
@@ -2896,6 +3157,10 @@ module alnair_lsu_tb;
 
     case_begin("fabric_weaker_rule_stalls");
     fabric_weak_rule_stall();
+    case_end();
+
+    case_begin("engine_busy_output_path");
+    engine_busy_output_path();
     case_end();
   endtask
 
@@ -3717,7 +3982,7 @@ module alnair_lsu_tb;
     tr = new(seed);
     if (test_name == "workload")
       cycle_limit = 40000;
-    else if (test_name == "resets" || test_name == "protocol")
+    else if (test_name == "resets" || test_name == "protocol" || test_name == "engines")
       cycle_limit = 100000;
     else
       cycle_limit = 60000;
