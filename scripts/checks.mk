@@ -204,7 +204,9 @@ own-checks:
 
 # SIGN-OFF ORDER
 # make signoff rebuilds both levels to GDS, the slice first because the top
-# reads its views and layout, then runs the sign-off command whole on the
+# reads its views and layout, and proves the top's synthesized netlist equal
+# to the RTL, which the sign-off's register-by-register check leaves to it
+# for the slot ports. It then runs the sign-off command whole on the
 # slice and on the top, one at a time, with their figures written to
 # runs/signoff.csv, then the own checks, which read both runs' reports, and
 # the bump model's check. The top's run is held to 8 jobs, since its tools
@@ -217,6 +219,7 @@ signoff:
 	@status=0; \
 	$(CHECK_MAKE) slice-gds slice-views || status=1; \
 	$(CHECK_MAKE) top-gds || status=1; \
+	$(CHECK_MAKE) equiv-top || status=1; \
 	signoff run signoff/lsu_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	signoff run signoff/alnair_lsu.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(CHECK_MAKE) own-checks || status=1; \
