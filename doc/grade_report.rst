@@ -23,27 +23,27 @@ flat column counts the top's tree and four copies of the slice's.
    * - Setup slack at SS, functional (ps)
      - >= 0
      - 46.4
-     - 27.5
-     - 41.2
+     - 24.1
+     - 43.6
    * - Hold slack at FF, functional (ps)
      - >= 0
      - 7.8
-     - 11.8 (estimate)
-     - 8.9
+     - 9.0 (estimate)
+     - 7.2
    * - Hold slack at FF, scan shift (ps)
      - >= 0
      - 3.7
-     - 12.4
-     - 3.7
+     - 13.1
+     - 8.7
    * - Worst data transition at SS (ps)
      - <= 90
      - 77.2
-     - 81.5
-     - 82.7
+     - 82.6
+     - 82.6
    * - Worst clock transition at SS (ps)
      - <= 60
      - 58.7
-     - 56.7
+     - 54.9
      - 58.7
    * - Worst fanout
      - <= 24
@@ -53,7 +53,7 @@ flat column counts the top's tree and four copies of the slice's.
    * - Clock wire above the final stage on its layers (%)
      - >= 90
      - 97.5
-     - 97.3
+     - 97.2
      - 97.3
 
 .. list-table:: Runs
@@ -64,8 +64,8 @@ flat column counts the top's tree and four copies of the slice's.
    * - lsu_slice
      - sign-off run build/signoff/lsu_slice (netlist build/signoff/lsu_slice/layout/final.v, sha256 9b3b80e8819b)
    * - alnair_lsu
-     - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 931854b86520)
+     - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 ea1068efd2f7)
    * - Flat
-     - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 931854b86520), slices from sign-off run build/signoff/lsu_slice
+     - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 ea1068efd2f7), slices from sign-off run build/signoff/lsu_slice
    * - Scripts
-     - commit 80fb8743294c with local changes
+     - commit 18622ff3b6c6 with local changes

@@ -333,6 +333,24 @@ without macros. Each run has a record below the table.
      - n/a
      - 0
      - 12,806
+   * - slice_signoff_whole_9
+     - lsu_slice
+     - sign-off after the busy and op window repair (same layout), SIGNOFF PASS
+     - +46.4
+     - 0
+     - +7.8
+     - n/a
+     - 0
+     - 3,091
+   * - top_signoff_whole_6
+     - alnair_lsu
+     - sign-off after the busy and op window repair, SIGNOFF PASS
+     - +21.6
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 12,790
 
 Records
 -------
@@ -396,3 +414,7 @@ Records
   recorded figures, which passed.
 - ``top_release_1.rst``: the top's release bars on the release run's
   recorded figures, which passed.
+- ``busy_and_window.rst``: the repair of egress busy and the op window's
+  room, its tests and equivalence proof, and ``make signoff`` from a clean
+  clone of commit 18622ff with slice_signoff_whole_9, top_signoff_whole_6,
+  own_checks_4 and the hand-off readback.

@@ -70,3 +70,15 @@ Not proven
   the mutated top with the RTL of the top.
 - The testbench runs with the rule bound used the testbench as it stood
   before commit fadc16a.
+
+On the RTL of commit 0c7c9e9
+----------------------------
+
+The slot port's change moved the mutated line to rtl/slot_port.sv:432, so
+the sign-off's mutant check now numbers survivor 108 as 110, the same
+mutation::
+
+    note: survivor 110 (control): rtl/slot_port.sv:432: u_slot2.allocate stuck at 1 in 'allocate && allocate_entry[i]', in the logic of u_slot2.older_than
+
+Survivor 23 is unchanged. ``make mutant-proofs`` passed again on this RTL in
+16 min, with the formal run without the rule failing as it must (step 37).
