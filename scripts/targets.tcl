@@ -93,7 +93,13 @@ foreach {name path max_skew} [list slice $check_dir/timing/level_lsu_slice_func_
     } else {
         pass "$text, at most $max_skew ps"
     }
-    set text [format "%s insertion delay %.1f ps from the clk_core pin" $name $insertion]
+    if {![dict exists $figures clock_insertion_pin] || ![dict exists $figures clock_macros]} {
+        fail "$path names no latest clock sink or macro count"
+        continue
+    }
+    set text [format "%s insertion delay %.1f ps from the clk_core pin, at %s, over %d register and %d macro clock pins" \
+                  $name $insertion [dict get $figures clock_insertion_pin] [dict get $figures clock_registers] \
+                  [dict get $figures clock_macros]]
     if {$insertion > $max_insertion} {
         fail "$text, limit $max_insertion ps"
     } else {

@@ -73,12 +73,34 @@ if {$scope eq "flat" && [dict get $worst slack] < 0} {
 }
 
 # CLOCK TREE
-# Skew is the spread of the late arrivals at the flops, and insertion the
-# latest of them, both from the clk_core pin at SS.
+# Skew is the spread of the late arrivals at the sinks of clk_core, and
+# insertion the latest of them, both from the clk_core pin at SS. The sinks
+# are the clock pins of the registers and of the macros. At the top level
+# alone the slices' clock pins are counted apart and left out of both
+# figures, since their trees lie behind their timing views; the flat session
+# reads the registers and SRAMs inside the slices instead.
 if {$corner eq "slow" && $mode eq "func"} {
-    set arrivals [flop_clock_arrivals clk_core]
-    if {![llength $arrivals]} {
-        puts "FAIL $session: no flop on clk_core"
+    if {[catch {clock_sink_arrivals clk_core} all]} {
+        puts "FAIL $session: $all"
+        exit 1
+    }
+    set arrivals {}
+    set counts {register 0 macro 0 block 0}
+    set latest_of {}
+    foreach arrival $all {
+        set kind [lindex $arrival 2]
+        dict incr counts $kind
+        if {$kind ne "block"} {
+            lappend arrivals $arrival
+            dict set latest_of $kind $arrival
+        }
+    }
+    if {![dict get $counts register]} {
+        puts "FAIL $session: no register on clk_core"
+        exit 1
+    }
+    if {$scope eq "flat" && [dict get $counts block]} {
+        puts "FAIL $session: [dict get $counts block] block clock pins in a flat session"
         exit 1
     }
     lassign [lindex $arrivals 0] earliest earliest_pin
@@ -86,9 +108,24 @@ if {$corner eq "slow" && $mode eq "func"} {
     set skew [expr {$latest - $earliest}]
     record $channel clock_skew $skew ps
     record $channel clock_insertion $latest ps
-    record $channel clock_flops [llength $arrivals]
-    set text [format "%s: clk_core at %d flops, skew %.1f ps (%s to %s), insertion %.1f ps" \
-                  $session [llength $arrivals] $skew $earliest_pin $latest_pin $latest]
+    record $channel clock_insertion_pin $latest_pin
+    record $channel clock_registers [dict get $counts register]
+    record $channel clock_macros [dict get $counts macro]
+    foreach kind {register macro} {
+        if {[dict exists $latest_of $kind]} {
+            record $channel clock_insertion_$kind [lindex [dict get $latest_of $kind] 0] ps
+            record $channel clock_insertion_${kind}_pin [lindex [dict get $latest_of $kind] 1]
+        }
+    }
+    set text [format "%s: clk_core at %d register and %d macro clock pins, skew %.1f ps (%s to %s), insertion %.1f ps" \
+                  $session [dict get $counts register] [dict get $counts macro] $skew $earliest_pin \
+                  $latest_pin $latest]
+    if {[dict exists $latest_of macro]} {
+        append text [format ", latest macro %.1f ps (%s)" {*}[lrange [dict get $latest_of macro] 0 1]]
+    }
+    if {[dict get $counts block]} {
+        append text ", [dict get $counts block] slice clock pins left out"
+    }
     if {$scope eq "flat" && ($skew > 100 || $latest > 600)} {
         fail "$text, limits 100 and 600 ps"
     } else {

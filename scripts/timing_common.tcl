@@ -155,13 +155,51 @@ proc total_negative {side} {
     return $value
 }
 
-# Late arrivals of the clock's rising edge at the clock pins of the flops,
-# in ps. Macros, hardened blocks and clock gates are no registers of the tree.
-proc flop_clock_arrivals {clock} {
-    set arrivals {}
+# Late arrivals of the clock's rising edge at every sink of the clock, in ps,
+# each as {arrival pin kind}: the clock pins of the registers (flops and
+# latches) and of the macros (the SRAMs and the register files, whose ports
+# all take the rising edge). Clock gates belong to the tree and are no sinks.
+# A hardened block's clock pin, read through its timing view, is kind block:
+# its own tree lies behind it. all_registers gives a macro's clock pin only
+# where an output is clocked from it, so a register file's write clock is
+# found among the macro's clocked inputs. Any other kind of clock pin stops
+# the session, so that no sink is left out unseen.
+proc clock_sink_arrivals {clock} {
+    global typical_only
+    set sinks {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        if {[catch {get_property [$pin instance] ref_name} cell] || ![regexp {^(SDF|DFF)} $cell]} continue
-        lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+        set name [get_full_name $pin]
+        if {[catch {get_property [$pin instance] ref_name} cell]} {
+            error "cannot read the cell of the clock pin $name"
+        }
+        if {[regexp {^(SDF|DFF|DLL|DHL)} $cell]} {
+            dict set sinks $name [list $pin register]
+        } elseif {$cell eq "lsu_slice"} {
+            dict set sinks $name [list $pin block]
+        } elseif {$cell ni $typical_only} {
+            error "the clock pin $name of $cell is no register's, macro's or block's"
+        }
+    }
+    foreach macro [get_cells -hierarchical * -filter "is_hierarchical == 0"] {
+        if {[get_property $macro ref_name] ni $typical_only} continue
+        set found 0
+        foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+            if {![get_property $pin is_clock]} continue
+            dict set sinks [get_full_name $pin] [list $pin macro]
+            incr found
+        }
+        if {!$found} {
+            error "no clock reaches the macro [get_full_name $macro]"
+        }
+    }
+    set arrivals {}
+    dict for {name sink} $sinks {
+        lassign $sink pin kind
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "no rising arrival of $clock at $name"
+        }
+        lappend arrivals [list $arrival $name $kind]
     }
     lsort -real -index 0 $arrivals
 }
