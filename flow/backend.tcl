@@ -160,8 +160,10 @@ proc register_leaves {clock_port} {
 # registers. A macro clock pin loads as much as fifty flops, which no leaf can
 # take on. A far macro is reached through repeaters every 40 um, and is fed
 # one level higher up the tree for each repeater, which makes up for their
-# delay. No two macros share a feeding net.
-proc attach_macro_clocks {pins clock_port buffer repeater} {
+# delay, and a further lead of levels where the caller asks. A leaf whose
+# upper net already feeds a macro is passed over, but two macros can still
+# come to share a feeding net higher up.
+proc attach_macro_clocks {pins clock_port buffer repeater {lead 0}} {
     set leaves [register_leaves $clock_port]
     if {![llength $leaves]} {
         error "clock: no register leaf to hang the macro clock pins on"
@@ -191,7 +193,7 @@ proc attach_macro_clocks {pins clock_port buffer repeater} {
         set repeaters [expr {int($best_distance / $reach)}]
 
         set feed [[[$best getInst] findITerm A] getNet]
-        for {set level 0} {$level < $repeaters} {incr level} {
+        for {set level 0} {$level < $repeaters + $lead} {incr level} {
             set driver [net_driver $feed]
             if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
             set feed [[[$driver getInst] findITerm A] getNet]

@@ -25,7 +25,11 @@ set tree_options [list -buf_list $tree_buffers -sink_clustering_size 20 -root_bu
 run_hook clock_tree
 set macro_clock_pins [detach_macro_clocks clk_core fakeregfile_128x64]
 clock_tree_synthesis {*}$tree_options
-attach_macro_clocks $macro_clock_pins clk_core BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# Fed as their chains' lengths ask, the register files' clock pins came at
+# up to 609 ps at SS after routing, 22 ps after the latest register and over
+# the 600 ps insertion limit. Their inputs had over 140 ps of setup and their
+# outputs over 180 ps of hold to spare, so each chain is fed one level higher.
+attach_macro_clocks $macro_clock_pins clk_core BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L 1
 
 # REPAIR
 # Port budgets now count from the tree's mean arrival. Slew is repaired
