@@ -23,27 +23,27 @@ flat column counts the top's tree and four copies of the slice's.
    * - Setup slack at SS, functional (ps)
      - >= 0
      - 46.4
-     - 24.1
-     - 43.6
+     - 16.3
+     - 36.4
    * - Hold slack at FF, functional (ps)
      - >= 0
      - 7.8
-     - 9.0 (estimate)
-     - 7.2
+     - 12.3
+     - 9.7
    * - Hold slack at FF, scan shift (ps)
      - >= 0
      - 3.7
-     - 13.1
-     - 8.7
+     - 14.9
+     - 6.5
    * - Worst data transition at SS (ps)
      - <= 90
      - 77.2
-     - 82.6
-     - 82.6
+     - 82.1
+     - 86.3
    * - Worst clock transition at SS (ps)
      - <= 60
      - 58.7
-     - 54.9
+     - 55.1
      - 58.7
    * - Worst fanout
      - <= 24
@@ -64,8 +64,8 @@ flat column counts the top's tree and four copies of the slice's.
    * - lsu_slice
      - sign-off run build/signoff/lsu_slice (netlist build/signoff/lsu_slice/layout/final.v, sha256 9b3b80e8819b)
    * - alnair_lsu
-     - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 ea1068efd2f7)
+     - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 2adf8fba20cc)
    * - Flat
-     - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 ea1068efd2f7), slices from sign-off run build/signoff/lsu_slice
+     - sign-off run build/signoff/alnair_lsu (netlist build/signoff/alnair_lsu/layout/final.v, sha256 2adf8fba20cc), slices from sign-off run build/signoff/lsu_slice
    * - Scripts
-     - commit 18622ff3b6c6 with local changes
+     - commit 0840a0c4cb09 with local changes

@@ -351,6 +351,26 @@ without macros. Each run has a record below the table.
      - n/a
      - 0
      - 12,790
+   * - slice_signoff_whole_10
+     - lsu_slice
+     - sign-off with the register file clock change at the top (same
+       layout), SIGNOFF PASS
+     - +46.4
+     - 0
+     - +7.8
+     - n/a
+     - 0
+     - 3,091
+   * - top_signoff_whole_7
+     - alnair_lsu
+     - sign-off with the register file chains fed one level higher,
+       SIGNOFF PASS
+     - +14.4
+     - 0
+     - +12.3
+     - n/a
+     - 0
+     - 13,516
 
 Records
 -------
@@ -418,3 +438,8 @@ Records
   room, its tests and equivalence proof, and ``make signoff`` from a clean
   clone of commit 18622ff with slice_signoff_whole_9, top_signoff_whole_6,
   own_checks_4 and the hand-off readback.
+- ``register_file_clocks.rst``: the own clock check over every sink of
+  clk_core and its failure on the layout of 0d45efd, three attempts at the
+  register files' clock latency, and ``make signoff`` from a clean clone of
+  commit 0840a0c with slice_signoff_whole_10, top_signoff_whole_7,
+  own_checks_5 and the hand-off readback.
