@@ -83,7 +83,7 @@ pin adds to the insertion delay below, which no run has covered.
 
 Because the port budgets count from the mean arrival at the block's
 registers, the chip keeps them when it balances its own registers to that
-arrival. At SS it must therefore deliver clk_core about 489 ps ahead of the
+arrival. At SS it must therefore deliver clk_core about 521 ps ahead of the
 edge that its own registers at the slot and fabric ports see. The Liberty
 views carry the latency for this balancing.
 
@@ -95,25 +95,27 @@ views carry the latency for this balancing.
      - clk_cfg
      - Run
    * - Mean arrival at the top's registers, at SS, TT and FF
-     - 488.7, 362.3, 304.3 ps
-     - 134.9, 93.5, 74.6 ps
-     - top_signoff_whole_5
+     - 520.7, 386.4, 324.3 ps
+     - 137.0, 95.3, 76.3 ps
+     - top_signoff_whole_7
    * - Port registers off the mean arrival, at SS (worst)
-     - 14.6 ps over 7,277 registers
-     - 5.0 ps over 83 registers
-     - top_signoff_whole_5
-   * - Skew among the top's registers
-     - 30.5 ps
+     - 15.3 ps over 7,236 registers
+     - 2.7 ps over 83 registers
+     - top_signoff_whole_7
+   * - Skew among the top's registers and register files
+     - 52.2 ps
      -
-     - top_signoff_whole_5
-   * - Insertion delay and skew over every flop, flat through the slices, at SS
-     - 556.0 ps, 67.9 ps over 25,392 flops
+     - own_checks_5
+   * - Insertion delay and skew over every sink (registers, SRAMs and
+       register files), flat through the slices, at SS
+     - 595.2 ps, 88.8 ps over 25,352 registers and 24 macro clock pins
      -
-     - own_checks_3
-   * - Insertion delay and skew inside a slice, from its clock pin
-     - 177.0 ps, 37.5 ps
+     - own_checks_5
+   * - Insertion delay and skew inside a slice, from its clock pin, over
+       its registers and SRAMs
+     - 219.8 ps, 43.1 ps
      -
-     - slice_signoff_whole_8
+     - own_checks_5
 
 The specification's limits are 600 ps of insertion delay from the clk_core
 pin and 100 ps of skew through the hierarchy.

@@ -544,9 +544,15 @@ stay on those layers (M5 and M6 in the slice, M6 and M7 at the top), and a
 script of the project measures their share against the 90% target.
 
 Skew is held within 80 ps inside a slice and 100 ps through the hierarchy,
-and insertion delay is at most 600 ps from the clk_core pin. The top's tree is
-balanced to the slice latency that the slice's timing views give. The SRAM
-clock pins hang on the register tree of their slice.
+and insertion delay is at most 600 ps from the clk_core pin, at every sink of
+clk_core: the registers' clock pins and the SRAMs' and register files' clock
+pins alike. The top's tree is balanced to the slice latency that the slice's
+timing views give. The SRAM clock pins hang on the register tree of their
+slice. Each register file is reached from the top's tree by a chain of
+repeaters, fed one tree level higher than the chain's delay alone would ask,
+because the register files' pins have timing to spare and the chains
+otherwise put them past the insertion limit (run record
+register_file_clocks).
 
 Power grid and IR drop
 ----------------------
