@@ -153,8 +153,8 @@ own checks ran, and passed::
     ok   hand-off alnair_lsu shift SS: setup WNS 1076.3 ps on the views, 1076.3 ps flat, 0.0 ps apart (limit 2 ps)
     ok   hand-off alnair_lsu shift FF: hold WNS 14.9 ps on the views, 14.9 ps flat, 0.0 ps apart (limit 2 ps)
 
-Not run
--------
+Not run, and CI
+---------------
 
 - The release bars (``--release``) at either level, so no release is made
   on this design.
@@ -164,4 +164,6 @@ Not run
   not from a report of the flow. The trial build's final DEF equals the
   clean clone's.
 - The second attempt timed the SLVT swap only; no layout was written.
-- CI (``make test``) was not run on this commit before it landed.
+- CI (``make test``) passed on a clean clone of commit 789926c with an
+  empty HOME, from 22:28 to 23:19 on an otherwise idle machine; its bench
+  step took 1,847 s of that.
