@@ -167,3 +167,15 @@ Not run, and CI
 - CI (``make test``) passed on a clean clone of commit 789926c with an
   empty HOME, from 22:28 to 23:19 on an otherwise idle machine; its bench
   step took 1,847 s of that.
+
+Integration notes
+-----------------
+
+``make signoff`` did not run ``make integration-pins`` at the time of this
+run. Given this run's final DEF (``INTEGRATION_DEF`` on the command line),
+the check failed on the pin tables then committed, which came from an
+earlier top layout: the west edge's scan, register port, reset and clock
+pins stood in another order and at other positions. The tables were
+generated again from this DEF, and the check then passed. ``make signoff``
+now runs it after the bump model's check. The north edge's pins and every
+pin's shape were the same in both.

@@ -208,8 +208,9 @@ own-checks:
 # to the RTL, which the sign-off's register-by-register check leaves to it
 # for the slot ports. It then runs the sign-off command whole on the
 # slice and on the top, one at a time, with their figures written to
-# runs/signoff.csv, then the own checks, which read both runs' reports, and
-# the bump model's check. The top's run is held to 8 jobs, since its tools
+# runs/signoff.csv, then the own checks, which read both runs' reports, the
+# bump model's check and the check of the integration notes' pin tables
+# against the final DEF. The top's run is held to 8 jobs, since its tools
 # take most of the memory. Every step runs even after a failure, and the
 # target fails if any step failed.
 SIGNOFF_RECORD := --record
@@ -224,4 +225,5 @@ signoff:
 	signoff run signoff/alnair_lsu.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(CHECK_MAKE) own-checks || status=1; \
 	$(CHECK_MAKE) bump-sources || status=1; \
+	$(CHECK_MAKE) integration-pins || status=1; \
 	exit $$status
