@@ -9,9 +9,12 @@ design and its budgets in the specification. These notes describe the routed
 block as the chip sees it.
 
 Every figure names the run that made it, and runs/ keeps the record of each
-run. The figures come from the release run (release_1): the top's whole
-sign-off run top_signoff_whole_5, the slice's slice_signoff_whole_8, and the
-project's own checks on both (own_checks_3).
+run. The layout described is the one signed off now, built by ``make
+signoff`` in a clean clone of commit 0840a0c (run record
+register_file_clocks). Its figures come from that run: the top's whole
+sign-off run top_signoff_whole_7, the slice's slice_signoff_whole_10, the
+project's own checks on both (own_checks_5), and ``make handoff-check`` in
+the same clone. A figure that only an earlier run measured names that run.
 
 Block outline
 -------------
@@ -69,17 +72,20 @@ divided or generated clocks. The chip must deliver them as follows.
      - 1,250 ps
      - 10,000 ps
      - 40 ps, 10 ps
-     - 23.8 ps, 11.9 ps
+     - 30.5 ps, 14.9 ps
    * - clk_cfg
      - 10,000 ps
      - 10,000 ps
      - 40 ps, 10 ps
-     - 35.1 ps, 16.9 ps
+     - 34.5 ps, 16.8 ps
 
 The constraints set no clock transition. They drive each clock pin from a
 BUFx2_ASAP7_75t_R, and the transitions in the table are what that driver gave
-at the pin in the timing reports of top_signoff_whole_5. A slower edge at the
-pin adds to the insertion delay below, which no run has covered.
+at the pin on the launch edge in the timing reports of top_signoff_whole_7.
+The capture edge reads less in the same reports (26.3 and 13.1 ps for
+clk_core, 30.2 and 14.9 ps for clk_cfg), because the early analysis takes a
+smaller load on the pin's net. A slower edge at the pin adds to the
+insertion delay below, which no run has covered.
 
 Because the port budgets count from the mean arrival at the block's
 registers, the chip keeps them when it balances its own registers to that
@@ -212,7 +218,7 @@ every 2 um along each M9 strap of that net under the pad.
      - 1,188
 
 These feed points are those of the top's sign-off configuration in
-top_signoff_whole_5, and ``make bump-sources`` holds them to the final DEF.
+top_signoff_whole_7, and ``make bump-sources`` holds them to the final DEF.
 The chip's bumps must sit at these points or closer together, or the IR
 check must be run again on the chip's own feed points.
 
@@ -223,29 +229,29 @@ check must be run again on the chip's own feed points.
      - Drop
      - Run
    * - Top, on the bump model
-     - 1.258% (8.81 mV) on VDD and 1.22% (8.52 mV) on VSS, both in u_slice3
-     - top_signoff_whole_5
+     - 1.258% (8.81 mV) on VDD and 1.217% (8.52 mV) on VSS, both in u_slice3
+     - top_signoff_whole_7
    * - Slice, on its M6 pins
      - 0.201% (1.40 mV), the worse rail
-     - slice_signoff_whole_8
+     - slice_signoff_whole_10
    * - Block, summed
      - 1.46%
-     - own_checks_3
+     - own_checks_5
    * - Left to the chip's grid above the bumps
      - 0.54% (3.8 mV)
-     - 2% less own_checks_3
+     - 2% less own_checks_5
 
 The share left to the chip holds on both rails, since VSS drops less than
 VDD at the top. The drops rest on the specification's estimated macro powers
 (3.5 mW for each fakeram_256x64 and 2.5 mW for each fakeregfile_128x64) and
-on the activity of the testbench's workload, 178.3 mW in all
-(top_signoff_whole_5), so they are estimates.
+on the activity of the testbench's workload, 180.8 mW in all
+(top_signoff_whole_7), so they are estimates.
 
 Keep-outs over the block
 ------------------------
 
 The block occupies every layer from M1 to M9 over its whole outline. Signals
-use M1 to M7 (top_signoff_whole_5 found no net above M7), the block's own
+use M1 to M7 (top_signoff_whole_7 found no net above M7), the block's own
 grid uses M1 to M7, and the supply mesh fills M8 and M9. The chip must
 therefore place and route nothing over the outline on M1 to M9. Above M9
 only the bumps and their connection to the M9 straps may be placed.
@@ -275,15 +281,15 @@ Scan
 ----
 
 Full scan is inserted in the layout, and the clock gates pass the clock
-while scan_en is high. Every one of the 25,484 flops is a scan flop on
-exactly one chain, and every scan enable comes from scan_en (own_checks_3).
+while scan_en is high. Every one of the 25,444 flops is a scan flop on
+exactly one chain, and every scan enable comes from scan_en (own_checks_5).
 scan_en must be held low in functional mode, where the constraints hold it
 at 0, and scan_in may then take any value. In shift mode scan_en is high,
 both clocks run at 10 ns and both reset pins stay released. A scan output
 shows the last flop of its chain in every mode, and only a tester in shift
 mode may sample it. On an inverting chain a bit leaves scan_out inverted.
 
-.. list-table:: Scan chains (own_checks_3)
+.. list-table:: Scan chains (own_checks_5)
    :header-rows: 1
 
    * - scan_in and scan_out bits
@@ -301,15 +307,10 @@ mode may sample it. On an inverting chain a bit leaves scan_out inverted.
      - clk_core
      - 886
      - no
-   * - 16, 17, 19, 20, 22, 23, 25, 26
+   * - 16 to 27
      - top logic
      - clk_core
-     - 935
-     - yes
-   * - 18, 21, 24, 27
-     - top logic
-     - clk_core
-     - 936
+     - 932
      - no
    * - 28
      - register port
@@ -320,7 +321,7 @@ mode may sample it. On an inverting chain a bit leaves scan_out inverted.
 The chains are stitched by location after placement, so their order and
 polarity follow the layout. The routed netlist is the reference for them.
 The own checks shifted data through all 29 chains of the routed top with
-both clocks at 10 ns (own_checks_3).
+both clocks at 10 ns (own_checks_5).
 
 Fabric input and lines never read
 ---------------------------------
@@ -348,29 +349,27 @@ What was not checked
 
 - Current density of the supply and signal wires. Sign-off lists the
   currents of its IR check without judging them, and the project does not
-  check them (top_signoff_whole_5).
+  check them (top_signoff_whole_7).
 - DRC outside the windows that the deck drew. It ran on 280 of the top's
-  1,400 windows (top_signoff_whole_5) and on 36 of the slice's 120
-  (slice_signoff_whole_8). Two further draws at each level found no judged
-  marker either, and the three runs together covered 484 of the top's
-  windows and 57 of the slice's (drc_seeds_1). Markers of rules that stock
-  blocks break too (439,836 at the top in 15 rules) were not judged.
+  1,400 windows (top_signoff_whole_7) and on 36 of the slice's 120
+  (slice_signoff_whole_10). The slice's layout is the one of release 1.0,
+  on which two further draws found no judged marker, and the three runs
+  together covered 57 of its windows (drc_seeds_1). The top's further
+  draws in drc_seeds_1 were made on the top layout of release 1.0, not on
+  this one. Markers of rules that stock blocks break too (445,297 at the
+  top in 14 rules, top_signoff_whole_7; 25,627 in the slice in 10 rules,
+  slice_signoff_whole_10) were not judged.
 - The inside of the SRAM macros. The GDS holds no layout for
   fakeram_256x64 and fakeregfile_128x64, and DRC and LVS took them as their
   LEF pins. The kit has no LVS deck, so LVS traced metal and vias to the
   cells' pins and extracted no device.
 - Antennas, for which the kit has no rules.
 - Timing through the SRAM macros rests on their typical-only views, derated
-  by 1.177 at SS, so those paths are estimates. Among the results quoted
-  here, sign-off's hold at FF (+11.8 ps, top_signoff_whole_5) ends at a
-  register file. One set of RC rules served both the slow and the fast
-  corner.
+  by 1.177 at SS, so those paths are estimates. The worst setup and hold
+  paths of top_signoff_whole_7 end at registers. One set of RC rules served
+  both the slow and the fast corner.
 - Power and IR drop rest on estimated macro powers and leave out glitch
   power, so they are estimates.
-- Flat timing before own_checks_2 read each boundary net of a slice with
-  the top's half of its wire alone, so its hold of +1.6 ps at FF (own_checks_1)
-  was 20.9 ps too low on that path (runs/top_hold.rst). The flat check now
-  reads one SPEF stitched across the slices' edges.
 
 Views delivered
 ---------------
@@ -398,12 +397,12 @@ reading therefore leaves those paths out of its figure and reports their
 worst beside it, and the slice's sign-off and ``make flat-timing`` hold
 them.
 
-On the release run's database all four figures agreed to 0.0 ps: setup at
-SS +27.9 ps (func) and +1,065.2 ps (shift), hold at FF +11.8 ps (func) and
-+12.4 ps (shift). The func setup is 3.2 ps below sign-off's +31.1 ps on the
-same path (slot3_req_valid into slot 3's entries), because the written SDC
-counts that port's budget from u_slot1.entry_data[4][60] and sign-off from
-a register of its own choosing.
+On the signed-off database all four figures agreed to 0.0 ps: setup at SS
++14.9 ps (func) and +1,076.3 ps (shift), hold at FF +12.3 ps (func) and
++14.9 ps (shift). The func setup is 0.5 ps above sign-off's +14.4 ps on the
+same path (slot2_req_valid into slot 2's entries), because the written SDC
+counts that port's budget from u_stream_arbiter.offered[15] and sign-off
+from g_engine[1].u_engine.count[11], a register of its own choosing.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -557,8 +556,8 @@ skew through the hierarchy. After the same 40 ps, the res output budget of
 1,000 ps in the table leaves the source slice 210 ps from the clock to its
 res pin, and the squash input budget of 750 ps leaves the other slice 460 ps
 from its squash pin to the flops. The top's wiring between the pins therefore
-has 440 ps. Timed flat through the slices, the path has +128.5 ps at SS
-(own_checks_3).
+has 440 ps. Timed flat through the slices, the path has +187.6 ps at SS
+(own_checks_5).
 
 The top wires each slice's res_a and res_b reject, stream and epoch to the
 squash inputs of the other three slices without logic. Squash lane 2j + 0 is
