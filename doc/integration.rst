@@ -366,8 +366,8 @@ What was not checked
 - Antennas, for which the kit has no rules.
 - Timing through the SRAM macros rests on their typical-only views, derated
   by 1.177 at SS, so those paths are estimates. The worst setup and hold
-  paths of top_signoff_whole_7 end at registers. One set of RC rules served
-  both the slow and the fast corner.
+  slacks of top_signoff_whole_7 (+14.4 and +12.3 ps) end at registers. One
+  set of RC rules served both the slow and the fast corner.
 - Power and IR drop rest on estimated macro powers and leave out glitch
   power, so they are estimates.
 
