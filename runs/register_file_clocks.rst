@@ -142,8 +142,33 @@ The latest sink is now a register of the top's register block, 4.8 ps
 inside the limit. It came 4 ps later than on the layout of 0d45efd at the
 ECO stage (591.0 against 587.1 ps), as the chains now load the tree
 buffers higher up. The top's cell area rose by 726 um2 with 22 fewer
-cells, and LVT fell from 9.6% to 5.3% of the top's cells at the ECO stage;
-this was not traced.
+cells, and LVT fell from 9.6% to 5.3% of the top's cells at the ECO stage.
+
+Cell area and LVT share
+-----------------------
+
+The stage databases of this run and of busy_and_window (final DEF
+2fc52561...) were compared cell by cell (masters counted from each stage's
+DEF, areas from the cells' LEF sizes, fill and tap cells left out). Both
+are equal up to detailed placement (74,100 cells, 11,354.0 um2, 5,767 LVT
+cells). They part at the clock stage: 12,425.8 against 13,167.7 um2
+(+741.9), and 7,515 against 3,995 LVT cells. Routing and the ECO stage then
+add nearly the same in both (+364 and +349 um2).
+
+The clock stage's log gives the cause. Its repair_timing after the tree
+ran twice in both runs, the first try being taken back (RSZ-9936). In the
+second try its first step sizes every cell together, for slack and area.
+On busy_and_window that step left a worst slack of 16.9 ps with 9
+endpoints short of the margin that the repair keeps in hand, and was taken
+back, and the whole repair was
+then taken back as worse than it began (RSZ-9930), so the cells stayed as
+placed. In this run the same step left 43.2 ps with no endpoint short, and stood: 16,286
+cells resized, 13,579 of them up and 1,735 to another Vt, +1.4% area
+(RSZ-0051). Most of the added area is in the placement's slew buffers
+(load_slew*), 635.7 um2 more with 67 more cells at the final DEF: BUFx12f
+and BUFx16f in RVT took the place of smaller LVT buffers. The different
+clock tree set the repair on the other branch; no setting of the flow
+changed.
 
 ``make handoff`` and ``make handoff-check`` ran in the same clone while the
 own checks ran, and passed::
