@@ -354,9 +354,9 @@ What was not checked
   1,400 windows (top_signoff_whole_7) and on 36 of the slice's 120
   (slice_signoff_whole_10). The slice's layout is the one of release 1.0,
   on which two further draws found no judged marker, and the three runs
-  together covered 57 of its windows (drc_seeds_1). The top's further
-  draws in drc_seeds_1 were made on the top layout of release 1.0, not on
-  this one. Markers of rules that stock blocks break too (445,297 at the
+  together covered 57 of its windows (drc_seeds_1). On the top, two
+  further draws found no judged marker either, and the three runs together
+  covered 485 of its windows (drc_seeds_2). Markers of rules that stock blocks break too (445,297 at the
   top in 14 rules, top_signoff_whole_7; 25,627 in the slice in 10 rules,
   slice_signoff_whole_10) were not judged.
 - The inside of the SRAM macros. The GDS holds no layout for

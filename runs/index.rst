@@ -443,3 +443,6 @@ Records
   register files' clock latency, and ``make signoff`` from a clean clone of
   commit 0840a0c with slice_signoff_whole_10, top_signoff_whole_7,
   own_checks_5 and the hand-off readback.
+- ``drc_seeds_2.rst``: the drc check of the top with two further seeds on
+  the layout of register_file_clocks, and the windows drawn
+  (``drc_windows_register_file_clocks.txt``).
