@@ -446,3 +446,6 @@ Records
 - ``drc_seeds_2.rst``: the drc check of the top with two further seeds on
   the layout of register_file_clocks, and the windows drawn
   (``drc_windows_register_file_clocks.txt``).
+- ``slice_release_3.rst`` and ``top_release_2.rst``: the release bars of
+  both levels on the layout and recorded figures of register_file_clocks,
+  which passed (release 1.1).
